@@ -1,0 +1,154 @@
+Design review
+=============
+
+The architecture was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan added cases S1 to S6. Each row gives the failing case, its
+severity, the fix now in the specification, and the run or test that covers it.
+A run named here is a bench run (``+test=NAME``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Fit sums rounded to fit beside the score give chi-square errors near
+       10^5, so a track with residuals of a few units ranks below one with
+       residuals of 40.
+     - serious
+     - Sy, Sxy, Sz and Sxz are stored exactly. Syy and Szz are summed afresh
+       over the kept hits on every pass. Chi-square comes from the exact
+       numerator N = D·Q − P², and only the final division is approximate.
+     - ``model/check_chi.py`` against a double-precision fit; the pair in
+       ``sharing`` that differs by a few units of chi-square.
+   * - R2
+     - A core reset in the candidate phase leaves the hit stream one event
+       ahead of the candidate stream for good.
+     - serious
+     - An event parity bit in each beat. Candidates whose parity differs from
+       the event's are dropped.
+     - ``reset_hits``, ``reset_cands``, ``reset_resolve``, each with three
+       events after the reset.
+   * - R3
+     - A bad-sector beat carrying ``tlast`` is dropped with its ``tlast``, and
+       the next event is fitted against this event's hits.
+     - serious
+     - A bad sector suppresses only the store and is counted. Its ``tlast``
+       still ends the phase.
+     - ``malformed``, a bad-sector ``tlast`` on each stream, then two good
+       events.
+   * - R4
+     - Flip-flops behind closed clock gates never see an edge in reset and stay
+       unknown.
+     - serious
+     - The synchronized core reset forces every clock-gate enable on. The
+       shortest core reset is 16 cycles.
+     - The four-state simulation from an all-X start; a core reset while the
+       engines idle.
+   * - R5
+     - A core reset during a counter read hangs or returns zero without error.
+       Radii rewritten one by one reach half an event.
+     - serious
+     - A commit applies the configuration as a whole, only between events. The
+       APB side resends the committed set after each core reset. A pending
+       core access ends with ``apb_pslverr``.
+     - ``reset_*`` and ``apb_reset`` with an access in the first cycle after
+       each reset; ``commit_straddle``.
+   * - R6
+     - A (805) is stripped, B (801) is popped while A is in the loop, and a
+       bucket rule accepts B before A returns with 803.
+     - serious
+     - The loop tracker holds full scores. A candidate below a looping
+       candidate's popped score is held and pushed back unchanged. Rescored
+       scores are clamped to the popped score.
+     - The pair in ``sharing``, with the model following the same rule.
+   * - R7
+     - Reset asserts while ``tvalid`` and ``tready`` are both high, and the
+       source sees a transfer that the cleared skid buffer has lost.
+     - moderate
+     - Ready and valid output flip-flops are cleared one cycle before the
+       logic behind them enters reset, and released one cycle after it leaves.
+     - The bench assertion that no handshake completes during a core reset.
+   * - R8
+     - With ``MIN_HITS`` at 1 or equal radii the determinant is zero and the
+       reciprocal has no leading one.
+     - moderate
+     - ``MIN_HITS`` has a floor of 3, the radii reset to distinct values, and a
+       zero determinant is dropped and counted.
+     - ``malformed``, with ``MIN_HITS`` written as 1 and equal radii.
+   * - R9
+     - The resolve-window rate of 375 decisions per 1,000 cycles hides the
+       rate over whole events, about 130.
+     - moderate
+     - The specification states both. The workload prints
+       ``decisions_per_kcycle`` and ``event_decisions_per_kcycle``.
+     - ``workload``.
+   * - R10
+     - The size table left out the accumulators, FIFO storage and hold cells.
+     - moderate
+     - The outline is set from trial synthesis.
+     - Trial synthesis with a per-module count, and the floorplan's
+       utilization report.
+   * - R11
+     - 909 − 500 − 25 ps leaves about 270 ps for clock latency and the output
+       path.
+     - none
+     - No change. Port budgets count from the mean clock arrival, so insertion
+       delay is outside them. The port registers must sit within the sign-off
+       port-skew window.
+     - Sign-off ``clocks`` after the clock tree, and the ``trk_*`` paths at the
+       slow corner with the grade.
+   * - S1
+     - 270 candidates of one sector: the engine either stops taking them and
+       the stream hangs before ``tlast``, or wraps and corrupts its lists.
+     - serious
+     - Past 256 stored candidates an engine takes and drops further ones up to
+       ``tlast``, and counts them in ``OVERFLOW``.
+     - ``malformed``.
+   * - S2
+     - Setting ``ENGINES`` to come nearest 82,000 cells picks five engines,
+       which retire 312 decisions per 1,000 cycles against the limit of 375,
+       and lose sector 5.
+     - serious
+     - ``ENGINES`` stays 6, because the throughput limit needs it and trial
+       synthesis fits the sign-off command's size.
+     - ``workload`` and trial synthesis.
+   * - S3
+     - A core reset in the hit phase: the waiting hits and candidates are both
+       of the cut event, parity matches, and the event is resolved with hits
+       missing.
+     - serious
+     - The first hit beat of each event carries a mark (bit 46). After a core
+       reset hits are dropped up to the next mark. Each stream's ready is open
+       only in its own phase.
+     - ``reset_hits``.
+   * - S4
+     - After a core reset the first event runs on the reset configuration,
+       because nothing holds the streams while the committed set crosses.
+     - serious
+     - The readies stay low after a core reset until the core holds the
+       committed configuration again.
+     - ``reset_hits``, ``reset_cands``, ``reset_resolve`` with a committed
+       non-default configuration.
+   * - S5
+     - An asynchronously asserted reset gates ``cand_tready`` low 29 ps before
+       the neighbour samples it, and its flip-flops disagree.
+     - serious
+     - Reset assertion is synchronized too, and the ready and valid outputs
+       are cleared by flip-flops on a clock edge. No output is gated
+       asynchronously.
+     - The bench assertion of R7; sign-off structure and crossings checks.
+   * - S6
+     - A core reset while the host has written half of a new radius table
+       sends the half-written set to the core.
+     - serious
+     - The APB side keeps the committed set apart from the working
+       registers, and only ``COMMIT`` updates it. The resend after a core
+       reset sends the committed set.
+     - ``reset_cands``, with working registers changed but not committed
+       before the reset.

@@ -1,0 +1,191 @@
+Floorplan
+=========
+
+The block is a 332.046 by 277.020 um die with six engine columns side by
+side, engine 0 to the west, between a north band of ingress logic and a south
+band of egress logic. This page gives the sizes and how they follow from the
+netlist, so that you can redo them if the netlist moves far from it. The
+settings live in ``flow/config.mk`` and the hooks beside it, and
+``scripts/check_layout.py`` holds a placed layout to them.
+
+Outline
+-------
+
+The outline is fixed at about 62% utilization with the long edges north and
+south. It was first taken from the first full synthesis of 279,972 cells, and
+taken once more when clock gating of register enables brought the netlist
+down to 190,724 cells, which left that outline at 52%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Value
+     - Source
+   * - Standard cells of the netlist
+     - 28,029 um²
+     - 190,724 cells, 39,997 flops
+   * - Scan swap, 39,985 flops at 0.0729 um² each
+     - 2,915 um²
+     - SDFH against DFFHQN
+   * - SRAMs, 6 × (1,404.5 + 2 × 702.2 + 4 × 375.1) um²
+     - 25,855 um²
+     - 42 macros
+   * - Core at 62%
+     - 91,611 um²
+     - sum / 0.62
+   * - Core, width 1.2 times height, snapped to sites and rows
+     - 329.886 × 274.860 um
+     - 90,673 um², 62.6%
+   * - Die, core inset 1.08 um on each side
+     - 332.046 × 277.020 um
+     - 1.1986 : 1
+
+Utilization counts the cells after the scan swap and the macros, over the
+core. Taps, the clock tree and repair come on top of it after the floorplan.
+
+Columns and channels
+--------------------
+
+Each engine has a column of 329.886 / 6 = 54.981 um. Its hit-list store
+(fakeram_256x128) and two fit stores (fakeram_256x64) stand one above another
+at the column's west edge, mirrored (MY), so that their pins face east. Its four
+hit banks (fakeram7_256x34) stand at the east edge in R0, pins facing west.
+Macros of a stack keep 0.96 um apart, so that the wires to pins beside a joint
+have room, which makes the store stack 169.92 um and the bank stack 170.88 um
+tall. The banks of one column and the stores of the next meet back to back,
+0.108 um apart, just over the 0.072 um that their wide M4 obstructions need,
+so no rows lie between them. The outer stacks sit flush with the core's edges,
+where no short rows can lose their taps.
+
+The channel between the stacks holds the engine logic. After the 2 um halo
+on each side it is 54.981 − 16.72 − 8.93 − 0.108 − 2 × 2 = 25.2 um wide, and
+rows are cut round every macro by that halo. Soft placement blockages 4 um
+deep cover both ends of each channel, so that band logic does not crowd the
+wires that enter it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Region
+     - Span in y
+     - Holds
+   * - North band
+     - 224.88 to 275.94 um
+     - Input registers, skid buffers, candidate FIFOs
+   * - Macro stacks and channels
+     - 54.00 to 224.88 um
+     - SRAMs and engine logic
+   * - South band
+     - 1.08 to 54.00 um
+     - Track FIFOs, merge, output registers, APB slave at the west end
+
+No region holds the logic to its band, so the placer puts it where its wires
+pull it. The ingress logic lands in the north band. The egress FIFOs settle
+beside it in the north half of the middle columns, and the APB slave around
+x 140 um, y 90 um, some 140 um east of its pins. Inclusive regions for the
+bands stop global placement, which counts their area as lost to the rest of
+the logic.
+
+The stacks start on a multiple of 2.16 um, where the 0.27 um rows and the
+0.048 um M4 tracks meet, so the SRAM pins land on tracks.
+
+Pins
+----
+
+Signal pins use M5 on the north and south edges and M6 on the west edge,
+above the SRAMs' M4 obstructions. No pin lies on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 15 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Stretch
+   * - North
+     - ``cand_*``, ``hit_*``
+     - 198
+     - whole edge
+   * - South
+     - ``trk_*``
+     - 147
+     - whole edge
+   * - West
+     - ``apb_*``, ``apb_pclk``, ``apb_presetn``, ``core_rst_n``
+     - 84
+     - beside the south band, 0 to 53.1 um
+   * - West
+     - ``scan_*``, ``test_mode``
+     - 34
+     - 53.1 um to the top
+   * - West
+     - ``core_clk``
+     - 1
+     - fixed at 138.5 um, the middle
+
+Power grid
+----------
+
+The grid is a mesh from the M1 and M2 rails up to M9, with its pins on M9.
+Signals keep to M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 20 30
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - Rails on the rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 2.7 um
+     - Straps; 2.16 um over the SRAMs, joined to their M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - Straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - Straps
+   * - M8, M9
+     - horizontal, vertical
+     - 1.6 um
+     - 10.8 um
+     - Mesh and block pins
+
+The pitches are half the ones first tried. On the placed layout, with the
+flow's own estimate of 0.14 W and the sources on the M9 straps, the worst drop
+fell from 3.4% to 2.0% of the 0.63 V slow-corner supply, against the sign-off
+limit of 2.5%. The straps take about 14% of the tracks on M5 and M6 and 12% on
+M7.
+
+Vias from M6 to M8 use a cut pitch of 0.078 um and from M8 to M9 one of
+0.114 um, since the default arrays break the deck's cut spacing there.
+
+Scan
+----
+
+Every flop but the reset synchronizers (``u_core_reset``, ``u_apb_reset``,
+``u_apb_reset_core``) and the first stage (``meta``) of each two-flop
+synchronizer is swapped for its SDFH twin right after the floorplan, with SE
+on ``scan_en``. After the first global placement the flops are stitched by
+location. The 15 chains on ``core_clk`` each take one horizontal band of
+flops, running east along its lower half and back west along its upper half,
+so that both ends lie near the west edge. Chain 15 takes the flops on
+``apb_pclk``. SDFH has only a QN output, so each chain inverts at every
+stage.

@@ -1,0 +1,489 @@
+Track ambiguity solver
+======================
+
+The track ambiguity solver resolves ambiguous track candidates for one detector
+quadrant. Hits and candidates arrive from the track finders on two AXI4-Stream
+inputs. Ingress steering sends each to the sector engine of its sector, where
+the candidate is fitted with a straight line in two projections, scored, and
+filed in a score bucket queue. The engine then takes the best candidate again
+and again: a candidate whose hits no accepted track uses is accepted and sent
+out on the track stream, and one that shares hits loses them, is refitted and
+goes back into the queue. Six engines run side by side in one flat block,
+``ambiguity_solver``, on ASAP7 at a 1.1 GHz core clock.
+
+The ports, beat formats and registers are in :doc:`interface`. This page covers
+how the block works, the arithmetic to the bit, the cycle schedule of an
+engine, and the floorplan and clocking.
+
+Block structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Count
+     - Job
+   * - ``ingress_steer``
+     - 1
+     - Boundary registers and skid buffers of both inputs, event phases, sector
+       decode, the hit write path into the engines, a 4-deep candidate FIFO
+       per engine, and the resynchronization after a core reset.
+   * - ``sector_engine``
+     - ``ENGINES``
+     - One sector: stores, fit, score, queue and resolution.
+   * - ``egress_merge``
+     - 1
+     - A 4-deep track FIFO per engine, round-robin merge, the trailer, and the
+       output skid buffer.
+   * - ``apb_regs``
+     - 1
+     - APB slave on ``apb_pclk``: working and committed configuration, status,
+       counter reads.
+   * - ``config_sync``
+     - 1
+     - Carries the committed configuration to the core and the counter
+       snapshot request and answer between the clock domains.
+   * - ``frame_timer``
+     - 1
+     - The 16-cycle frame count shared by all engines, and the cycle counter.
+   * - wrappers
+     -
+     - ``sram_256x128``, ``sram_256x64``, ``sram_256x34``, ``clock_gate``,
+       ``sync_2ff``, ``reset_sync``.
+
+Inside each ``sector_engine``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - ``engine_control``
+     - Phases (idle, load, resolve, done), the frame schedule, SRAM slots,
+       decisions and counters.
+   * - ``bucket_queue``
+     - 64 head pointers and a non-empty bitmap in flip-flops. Each bucket is
+       a last-in first-out list linked through the fit z store.
+   * - ``hit_store``
+     - Four 256x34 banks of hit words, usage compare and bump.
+   * - ``candidate_store``
+     - The 256x128 store of hit lists.
+   * - ``fit_store``
+     - The two 256x64 fit records.
+   * - ``term_unit`` (4)
+     - One per hit bank: x, x², y, x·y, y², z, x·z, z² of one hit a cycle.
+   * - ``fit_accumulate``
+     - Sums the terms of kept hits, and of stripped hits for subtraction.
+   * - ``fit_solver``
+     - Determinant, the chi-square numerators of both projections.
+   * - ``reciprocal``
+     - The reciprocal of n times the determinant.
+   * - ``scorer``
+     - Chi-square, holes, score and bucket.
+   * - ``loop_tracker``
+     - The candidate in the rescore loop, its popped score, the accept rule
+       and the loop latency.
+
+Event flow
+----------
+
+An event passes through four phases.
+
+Hit phase. The ingress takes hit beats at up to one a cycle and writes each
+into its engine's hit bank ``layer[3:2]`` at address ``{layer[1:0], index}``,
+with usage count 0. The hit phase ends with the beat that has ``hit_tlast``.
+
+Candidate phase. The ingress sends each candidate to the 4-deep FIFO of its
+engine. Each engine takes one candidate every four cycles at most (load, below).
+The candidate phase ends with the beat that has ``cand_tlast``.
+
+Resolve phase. An engine enters it at the first frame boundary after its FIFO
+is empty, the candidate phase has ended and its last load has been pushed. It
+pops one candidate a frame until its queue is empty and no candidate is in the
+rescore loop, and is then done.
+
+Trailer. When every engine is done and every track has left, the merge sends
+the trailer. The engines return to idle, and the next event's hit phase opens
+once the trailer has been taken.
+
+The configuration in force for the whole event is the core copy at the start of
+its hit phase. The core copy changes only between events (see
+:doc:`interface`).
+
+Stored words
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Store
+     - Macro
+     - Word
+   * - hit lists
+     - ``fakeram_256x128``
+     - The candidate beat as received, stripped slots cleared.
+   * - fit y
+     - ``fakeram_256x64``
+     - ``[19:0]`` Sy (signed), ``[47:20]`` Sxy (signed), ``[59:48]`` score,
+       ``[63:60]`` hit count minus one.
+   * - fit z
+     - ``fakeram_256x64``
+     - ``[19:0]`` Sz (signed), ``[47:20]`` Sxz (signed), ``[55:48]`` next
+       candidate of the bucket list, ``[56]`` next is valid, ``[63:57]`` 0.
+   * - hit bank 0 to 3
+     - ``fakeram7_256x34``
+     - ``[15:0]`` y, ``[31:16]`` z, ``[33:32]`` usage count.
+
+A candidate's store address is its load order within the event and engine, 0 to
+255. The macros have one port and no write mask, and a read gives its data one
+cycle after the address, which a flip-flop captures at the end of that cycle.
+
+Fit arithmetic
+--------------
+
+Every quantity is an exact integer unless a rounding is stated. Division by a
+power of two truncates toward minus infinity (an arithmetic shift right).
+
+Terms of one hit
+~~~~~~~~~~~~~~~~
+
+A hit on layer L has x = ``RADIUS[L]`` (unsigned, 0 to 255), and y and z from
+its word (signed 16 bits). Its terms are x, x², y, x·y, y², z, x·z and z².
+
+Sums of a candidate
+~~~~~~~~~~~~~~~~~~~
+
+For the set K of kept hits (all valid slots at load; after a strip, those that
+remain):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Sum
+     - Definition
+     - Width
+   * - n
+     - number of hits in K
+     - 5 bits, 3 to 16 where used
+   * - Sx, Sxx
+     - Σx, Σx²
+     - 12, 20 bits unsigned
+   * - Sy, Sz
+     - Σy, Σz
+     - 20 bits signed
+   * - Sxy, Sxz
+     - Σx·y, Σx·z
+     - 28 bits signed
+   * - Syy, Szz
+     - Σy², Σz²
+     - 35 bits unsigned
+
+Sy, Sxy, Sz and Sxz are stored in the fit records. When hits are stripped, the
+stripped hits' terms are subtracted from the stored sums. Syy and Szz are never
+stored: they are summed afresh over the kept hits on every pass. n, Sx and Sxx
+follow from the kept layers and the radii.
+
+Chi-square numerator
+~~~~~~~~~~~~~~~~~~~~
+
+For the y projection (z alike, with z in place of y):
+
+.. code-block:: text
+
+   D = n·Sxx − Sx²            determinant, 0 ≤ D < 2^24
+   Q = n·Syy − Sy²            0 ≤ Q ≤ 2^38
+   P = n·Sxy − Sx·Sy          signed, |P| < 2^31
+   N = D·Q − P²               0 ≤ N < 2^62
+
+N equals n·D times the sum of squared residuals of the least-squares line, so
+it is exact, never negative, and needs no cancellation after the division. D is
+the same for both projections. A candidate whose D is 0 is dropped and counted
+in ``ZERO_DET``.
+
+Reciprocal
+~~~~~~~~~~
+
+The divisor is m = n·D (3 ≤ m < 2^28). Its reciprocal is formed by
+normalization, a table seed and one Newton-Raphson step:
+
+.. code-block:: text
+
+   e    = position of the leading one of m          (0 to 27)
+   a    = (m << (31 − e)) >> 16                     16 bits, 2^15 ≤ a < 2^16
+   t    = a[14:9]                                   seed index, 6 bits
+   r0   = SEED[t] = floor(2^23 / (129 + 2t))        16 bits
+   p    = a · r0                                    32 bits
+   d    = 2^32 − p                                  32 bits
+   r1   = (r0 · (d >> 15)) >> 16                    16 bits
+
+r1 / 2^16 approximates 2^15 / a, and so 2^e / m, within a relative error of
+2^-13.
+
+Chi-square
+~~~~~~~~~~
+
+For each projection:
+
+.. code-block:: text
+
+   Nt   = N >> e
+   chi  = 65535                         if Nt ≥ 2^17
+   chi  = min(65535, (Nt · r1) >> 16)   otherwise
+
+The candidate's chi-square is min(65535, chi_y + chi_z). Against the exact sum
+of squared residuals c of each projection, |chi − c| ≤ 2 + c/4096 while chi is
+below 65535. The reference model checks this bound against a double-precision
+least-squares fit on random full-range tracks.
+
+Building the products
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL writes each product as an operator, split and registered by hand where
+the 909 ps stage needs it (D·Q is formed from the two halves of D in one stage
+and joined in the next), and leaves the partial products and their reduction to
+synthesis. Hand-built radix-4 Booth multipliers with Dadda carry-save trees and
+folded squarers came out the same size or larger in trial synthesis, so they
+were not kept (``runs/trial_synthesis_2``). The y and z projections share one
+datapath, z one cycle behind y, because the engine starts a fit at most once
+every four cycles.
+
+Score and bucket
+~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   holes  = (last kept layer − first kept layer + 1) − n
+   raw    = W_HIT·n − W_HOLE·holes − ((W_CHI·chi) >> 8)
+   score  = min(4095, max(0, raw))                  12 bits
+   bucket = score >> 6                              0 to 63
+
+A higher score is better. A rescored candidate's score is clamped to at most the
+score it was popped with, so a candidate never rises in the queue.
+
+Load
+----
+
+An engine takes the candidate at the head of its FIFO at most once every four
+cycles:
+
+1. A candidate with fewer than ``MIN_HITS`` valid slots is dropped and counted
+   in ``LOAD_DROPPED``. It gets no store address.
+2. If the engine already stores 256 candidates of this event, the candidate is
+   dropped and counted in ``OVERFLOW``.
+3. Otherwise it gets the next store address, its beat is written to the hit
+   list store, and its 16 hit words are read, four from each bank.
+4. It is fitted over all its valid slots. With D = 0 it is dropped and counted
+   in ``ZERO_DET`` and ``LOAD_DROPPED``. Otherwise its sums and score are
+   written to the fit records and it is pushed onto the head of its bucket.
+
+Loaded candidates are pushed in the order they arrived.
+
+Resolve
+-------
+
+Resolution runs in frames of 16 cycles that start together in every engine. A
+frame is active unless it is stalled: a frame stalls when, at its cycle 0, the
+engine's track FIFO is full. A stalled frame does nothing at all, and a push that
+falls due in it waits for the next active frame. Stalls therefore change only
+when things happen, never what happens.
+
+In each active frame j the engine does, in order:
+
+1. Pop. If its queue is not empty, it takes the candidate C at the head of the
+   highest non-empty bucket. C's popped score s is the score in its fit y word.
+2. Check usage. Every valid slot of C whose hit has a usage count of at least
+   ``SHARE_LIMIT`` is shared.
+3. Decide:
+
+   * No shared hit, and the candidate R in the rescore loop (if any) has a
+     popped score above s: hold. C is pushed back unchanged and ``HOLDS``
+     counts.
+   * No shared hit otherwise: accept. Every valid slot's usage count is
+     incremented, saturating at 3, and C is sent out as a track with score s.
+     ``ACCEPTED`` and ``DECISIONS`` count.
+   * Shared hits, and fewer than ``MIN_HITS`` would remain: drop. ``DROPPED``
+     and ``DECISIONS`` count.
+   * Shared hits otherwise: strip. The shared slots are cleared in C's hit
+     list, their terms are subtracted from the stored sums, and C is refitted
+     over the kept hits. With D = 0 it is dropped (``DROPPED``, ``ZERO_DET``
+     and ``DECISIONS`` count). Otherwise its new score is min(new score, s),
+     C enters the rescore loop, and ``STRIPPED`` and ``DECISIONS`` count.
+
+4. Push, in this order: C if it was held, then the candidate that entered the
+   rescore loop in the previous active frame, with its new sums and score.
+
+The candidate in the rescore loop during frame j is the one stripped in the
+previous active frame. Its popped score stands for it until it is back in the
+queue, and the rule compares full 12-bit scores, not buckets. An engine is done
+when, at the start of an active frame, its queue is empty and no candidate is in
+the loop.
+
+Because every step is tied to the frame, an event's outcome depends only on the
+event and the configuration. The reference model follows this order, and the
+testbench compares each engine's tracks in order.
+
+Frame schedule
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - Stall check. Pick the top non-empty bucket and take its head pointer.
+   * - 1
+     - Read the hit list, fit y and fit z words of the popped candidate.
+   * - 2
+     - Read data out of the macros, registered at the end of the cycle.
+   * - 3
+     - Unlink: the bucket head takes the next pointer from fit z. Read the
+       hit words of layers 4b (b = bank 0 to 3).
+   * - 4 to 6
+     - Read the hit words of layers 4b+1 to 4b+3.
+   * - 5 to 8
+     - Hit words registered, usage compared, terms formed and summed.
+   * - 9
+     - Decide.
+   * - 10
+     - Push a held candidate, or write a stripped candidate's new hit list.
+   * - 10 to 13
+     - Write the bumped usage words of an accepted track, four per bank.
+   * - 11
+     - Push the candidate that entered the rescore loop in the previous
+       active frame.
+
+The rescore loop of a candidate popped at cycle 0 of frame j ends with its push
+in cycle 11 of frame j+1, and it is back in its bucket from cycle 12, 28 cycles
+after its pop. ``MAX_LOOP`` records this latency, plus 16 cycles for each
+stalled frame in between. The loop's arithmetic (the refit, reciprocal,
+chi-square and score) runs from cycle 9 of frame j to cycle 10 of frame j+1.
+
+Throughput
+~~~~~~~~~~
+
+With no stalled or held frames, each engine decides once a frame, so six
+engines give 6/16 = 0.375 decisions a cycle in the resolve phase. The rate over
+whole events is lower, because the hit and candidate phases and the drain come
+in between: a full event of 1,024 hits and 256 candidates for each engine takes
+at least 6,144 cycles of hits, 1,024 of loading and 4,096 of resolving.
+
+Clocks and resets
+-----------------
+
+``core_clk`` clocks everything but the APB slave, and ``apb_pclk`` clocks the
+APB slave. The two are asynchronous, and only ``config_sync`` crosses between
+them: a four-phase request and answer for each direction of transfer, through
+two-flop synchronizers, with the data held still while the request is up.
+
+Each reset passes through ``reset_sync``, two flip-flops that assert and release
+on the clock edge. In ``test_mode`` the pin drives the synchronized reset
+directly. Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has an asynchronous one. While the synchronized core reset is
+asserted, every clock-gate enable is forced on, so that synchronous resets reach
+the flip-flops behind the gates. The stream ready and valid output flip-flops
+are cleared one cycle ahead of the rest of the core logic and released one
+cycle after it, so that no transfer completes while the logic behind them is in
+reset.
+
+Clock gating. Each engine has a root clock gate, enabled while the engine is
+not idle, in the hit phase, and in reset. The ingress and the egress each have
+one too. With no traffic, only the clock trunk, the boundary registers, the
+frame timer and the APB slave toggle.
+
+Floorplan
+---------
+
+The block is a rectangle with its long edges north and south, at 1.2:1, sized
+for 62% utilization at the floorplan. :doc:`floorplan` derives the outline,
+the columns, channels, bands, pins and power grid from the synthesized netlist,
+and ``scripts/check_layout.py`` holds every placed layout to them.
+
+The floorplan follows the data flow. Candidates and hits enter at the north
+edge, where a band holds the input registers, skid buffers and the six
+candidate FIFOs. Six engine columns follow from west to east, engine 0 first.
+In each column the hit-list store and the two fit stores stand one above
+another at the west edge with their pins facing east, and the four hit banks
+stand at the east edge with their pins facing west, so that every macro pin
+faces the engine logic in the channel between them. Neighbouring columns meet
+back to back. The south band holds the track FIFOs, the merge and the output
+registers above the ``trk_*`` pins, and the APB slave sits at the west end of
+the south band beside its pins.
+
+Timing budgets
+--------------
+
+Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners. The long-life grade adds 4% to the 5% on-chip variation, so
+cell delays are derated by 1.09 late and 0.91 early, net delays by 1.05 and
+0.95, and the SRAMs, which have only a typical view, by 1.14 and 0.86.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - Register to register, ``core_clk``
+     - 909 − 25 ps uncertainty − about 30 ps setup leaves about 850 ps, or
+       about 780 ps of underated logic, wire and clock-to-output.
+   * - SRAM read to its capture flop
+     - 218 ps clock-to-output × 1.14 = 249 ps, so the read data goes straight
+       into a flop with no logic on the way.
+   * - Into an SRAM
+     - 50 ps setup × 1.14. Every SRAM input comes from a flop or one level of
+       selection after it. Hold needs 50 ps at every corner, which hold repair
+       meets with delay cells at the macro pins.
+   * - ``cand_*``, ``hit_*`` in and out
+     - 360 ps outside leaves 909 − 360 − 25 = 524 ps inside, counted from the
+       mean clock arrival at the registers. Inputs go straight into flops, and
+       only ``tvalid``, ``tlast`` and the mark and parity bits pass a few gates
+       into the ready flop.
+   * - ``trk_*`` in and out
+     - 500 ps outside leaves 384 ps inside. Outputs come straight from flops.
+   * - ``apb_*``
+     - 4.5 ns outside each way of the 10 ns period.
+   * - The clock-domain crossings
+     - Bounded to one ``core_clk`` period, which the synchronizers' two stages
+       and the handshake cover with margin.
+
+The clock tree's insertion delay is not part of the port budgets, but the
+registers at the ports must lie within the sign-off's port-skew window of the
+mean arrival.
+
+Clock tree and idle power
+-------------------------
+
+``core_clk`` enters at the middle of the west edge. Its trunk runs on M6 and M7
+only to the die centre, and from there a balanced tree reaches one root clock
+gate for each engine and one each for the ingress and the egress, each placed
+at the centre of what it clocks. Leaf trees and the gates that synthesis infers
+for register enables hang below them. The SRAM clock pins join the leaf trees,
+so that registers and macros are held together to 60 ps of skew. Clock nets
+stay under 50 ps of transition and data nets under 90 ps.
+
+With no traffic the engines, the ingress FIFOs and the egress FIFOs are idle
+and their root gates are closed. What still toggles is the trunk up to the root
+gates, the boundary registers, the frame timer with its cycle counter, and the
+APB slave at 100 MHz. Under the sustained workload the engines' arithmetic, the
+SRAMs and all six leaf trees run, so the idle power is a small share of the
+full-load power. The limit is 15% of full load for the standard cells, with both
+clocks running at the root, measured on the bench's workload and idle windows.
+
+Power grid and static drop
+--------------------------
+
+The limit is 2.5% of the supply on each rail. The SRAMs count at their stated
+active power: 3 mW for each 256x128, 2 mW for each 256x64 and 1.5 mW for each
+256x34, 13 mW an engine and 78 mW for the block, on top of the standard cells'
+power under the workload. The grid is a mesh from the M1 and M2 rails up to
+M8 and M9, with M5 straps that also reach the SRAMs' M4 supply pins. It is fed
+from bump points on the M9 straps at a 40 um pitch, an assumption until the
+chip's bump map is known. The 2.5% is the block's own share; the chip grid's
+drop above the bumps comes on top of it.

@@ -1,0 +1,229 @@
+Verification
+============
+
+The block's function is proved by the testbench on the RTL and by sign-off,
+which runs it together with the equivalence of the netlist and the layout
+checks. This page covers two further simulations that look at things the
+bench cannot see: whether every scan chain of the routed netlist shifts, and
+whether the control outputs are known after reset when the block starts from
+an unknown state. Both run in the four-state simulator, and both need the
+layout, so run ``make final`` first.
+
+Bench, coverage and mutants
+---------------------------
+
+The top-level bench runs ten cases from ``tests/cases/``, written by the
+reference model, and sign-off runs it on the RTL, measures its coverage and
+plants mutants in the RTL. On commit ``e1ec183`` all ten runs pass, coverage is
+98.97% of lines and 98.11% of branches, and the bench catches 28 of 30 mutants
+over all modules and 19 of 20 in control logic.
+
+Three mutants survive. None of them changes what the ports show, as far as the
+following reasoning goes, so no test was added for them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why the ports can't show it
+   * - ``frame_timer``: a bit of the compare ``cycles_low == 16'hFFFE``
+       inverted
+     - It changes ``CYCLES`` only at values 0xFFF0 to 0xFFFF that are not
+       multiples of 16, and a snapshot is taken only at a frame boundary,
+       where ``CYCLES`` is a multiple of 16.
+   * - ``engine_control``: a finished engine returns to load instead of
+       staying finished
+     - It returns to finished one cycle later, so only the trailer moves by a
+       cycle while track FIFOs drain under back-pressure. The interface sets
+       no trailer latency.
+   * - ``scorer``: the enable of ``w_chi_3`` stuck at 1
+     - Its source loads only at a start, and starts come at least two cycles
+       apart, so the register holds the same value at its only use.
+
+One weakness is allowed by the interface as written and has no test: a
+``SNAPSHOT`` write that a short core reset (16 to 24 cycles) overtakes ends
+with ``apb_pslverr``, but the core can still take the request once it leaves
+reset and set ``SNAPSHOT_VALID``.
+
+Scan shift
+----------
+
+``make scan-sim`` runs ``scripts/scan_shift_sim`` on the final netlist of the
+layout. The script first traces each chain from ``scan_in[i]`` through the SI
+and QN pins, and through any buffers and inverters the router put between
+them, to ``scan_out[i]``. It fails if a chain ends at another output, loops,
+forks, or if a scan flop is left on no chain. The trace gives each chain's
+length and whether its output is inverted.
+
+The bench ``tb/scan_shift_tb.sv`` then holds ``test_mode`` and ``scan_en`` at
+1, runs both clocks at 10 ns from an all-unknown start, and shifts a
+pseudo-random pattern of the longest chain's length plus 128 bits into all 16
+chains at once. Each ``scan_out[i]`` has to stay unknown until its chain is
+full and then show the pattern, inverted where the trace says so, for 128
+shifts. This proves each chain's length to the flop, its inversion, and that
+every flop on it takes SI and clocks in shift.
+
+``make scan-report`` prints the trace alone. Its ``gated`` column counts the
+flops whose clock passes a clock gate with a test enable that ``scan_en``
+does not drive. Such flops shift only while the gate's functional enable
+happens to be high, so any count above zero breaks the chain.
+
+Unknown values after reset
+--------------------------
+
+``make xprop-sim`` runs ``scripts/xprop_sim`` twice, on the RTL with the
+models in ``tb/models/`` and on the final netlist with the kit's cell models.
+Neither run sets any flop or memory word, so everything starts unknown. The
+bench ``tb/xprop_tb.sv`` holds ``core_rst_n`` low for 16 core cycles and
+``apb_presetn`` for 4 APB cycles, the minimum that the interface allows,
+then releases both with the clocks running. In every core cycle from the
+release on it checks that ``cand_tready``, ``hit_tready``, ``trk_tvalid`` and
+``trk_tlast`` are known. It reads ``ID`` once, checking ``apb_pready`` and
+``apb_pslverr`` in each access cycle and the value read, then sends the first
+event of ``tests/cases/smoke`` and waits for its trailer and 300 cycles more.
+It shows that both resets reach the flops that the control outputs depend
+on, including those behind the clock gates. In the RTL an unknown condition
+of an ``if`` takes the ``else`` branch, so an unknown engine state can hide
+behind a known output there. The wait for the trailer catches an engine that
+never leaves that state. The tracks themselves are the bench's work.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it runs
+   * - ``make scan-report``
+     - The chain trace of the final netlist, with the table in
+       ``build/scansim/chains.txt``.
+   * - ``make scan-sim``
+     - The trace, then the shift simulation, log in ``build/scansim/sim.log``.
+   * - ``make xprop-sim``
+     - The reset simulation on the RTL, then on the final netlist, logs in
+       ``build/xprop/rtl/`` and ``build/xprop/netlist/``.
+
+Each script prints its progress and ends with a ``PASS`` or ``FAIL`` line. A
+failure exits non-zero. Both scripts also take another netlist or RTL folder
+as an argument, so that you can try a changed copy under ``build/``.
+
+Last results
+------------
+
+These results are of 2026-12-22, at commit ``f68c4ef``, on the final
+netlist of that day's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Check
+     - Result
+     - Time
+     - Notes
+   * - Scan trace
+     - pass
+     - 6 s
+     - 39,985 flops on 16 chains, none left off. Chains 0 to 14 hold 2,641
+       or 2,642 flops each, chain 15 holds 362.
+   * - Scan shift
+     - fail
+     - 42 s
+     - Chain 15 shifts. Chains 0 to 14 show an unknown at ``scan_out`` after
+       their length. The trace counts 20,270 flops on them behind 1,304 clock
+       gates that synthesis inferred with their test enable tied low, so
+       those flops do not shift. The gates of the RTL take ``scan_en`` and
+       are not affected. A copy of the netlist with the test enable of those
+       1,304 gates moved to ``scan_en`` shifts on all 16 chains.
+   * - Scan shift, layout 3 (commit ``d2bc511``)
+     - pass
+     - 16 s
+     - The scan swap now connects the test pin of every clock gate to
+       ``scan_en``. All 16 chains shift with their traced length and
+       inversion.
+   * - Reset, RTL
+     - pass
+     - 1 s
+     - 812 core cycles checked, trailer out after 25 beats.
+   * - Reset, final netlist
+     - pass
+     - 13 s
+     - The same 812 cycles, with the same 25 beats.
+
+The first row is kept as found. The layout now opens every clock gate by
+``scan_en`` (``runs/layout_3``).
+
+Layout checks
+-------------
+
+Four scripts measure targets of the specification that sign-off does not
+measure. ``make own-checks`` runs them all on the final layout, after ``make
+final``, and each prints its figures and a PASS or FAIL line and exits non-zero
+on a miss. Logs of the timing and power runs go to ``build/own-checks`` and
+``build/power``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 36 10
+
+   * - Check
+     - Limit
+     - Figure
+     - Result
+   * - SLVT share, ``check-vt-mix``
+     - 35% of the logic cells
+     - 17.8% (51,598 of 289,451). With the 253,884 fill, decap and tap cells
+       counted too, 17.1%.
+     - pass
+   * - Clock trunk layers, ``check-clock-layers``
+     - M6 and M7 only, 0.5 um of pin access below
+     - 800.6 um on the 18 trunk nets, 95.4% on M6 and M7. 12 wires on M2 to
+       M5 pass the allowance, 29.1 um in all, the longest 9.9 um on M5.
+     - fail
+   * - Clock skew, ``check-clock-skew``
+     - 60 ps over every register and SRAM clock pin
+     - Slow corner, 136.1 ps. Late insertion delay 363.9 to 500.1 ps, early
+       from 292.2 ps. Fast corner, 73.5 ps, late 219.9 to 293.3 ps, early
+       from 179.6 ps. At both the earliest sink is an SRAM clock pin.
+     - fail
+   * - Clock transition, ``check-clock-skew``
+     - 50 ps at every clock pin
+     - Slow corner, 48.5 ps at worst over 50,075 clock pins. The fast
+       corner's run stopped with a Tcl error in this step.
+     - pass at slow, fast open
+   * - Idle power, ``check-power-ratio``
+     - 15% of full load
+     - No figure yet. The routed netlist's bench had not finished building
+       after 17 minutes.
+     - open
+
+The SLVT check counts the masters in the layout's component list and sorts
+them by their class in the kit's cell views. Fill, decap and tap cells carry
+no logic, so the limit applies to the logic cells, and both shares are
+printed.
+
+The layer check walks the buffer tree from the ``core_clk`` port, through
+buffers and inverters, to the clock gates on it. The root gates are those of
+the RTL's wrappers, ``u_root_gate`` in each engine and ``u_gate`` in the
+ingress and the egress, and the trunk is every net on the way from the port
+to one of them. Vias are not wires, and a wire below M6 no longer than the
+allowance counts as pin access.
+
+The skew check runs in OpenROAD once per corner, on the final DEF with the
+corner's libraries, ``constraints/func.sdc`` with the long-life grade, and the
+extracted wires. Arrivals are propagated and derated. The skew is the range of
+late arrivals over every register and SRAM clock pin of ``core_clk``, and the
+range from the earliest early arrival to the latest late one is printed
+beside it. OpenSTA's skew between launch and capture of the timed paths is in
+the log too.
+
+The power check takes the windows from the RTL workload run in
+``build/bench``, runs the workload on the routed netlist in Verilator with the
+wrapper ``tb/power_window_tb.sv``, once per window, and dumps the activity of
+that window alone. OpenROAD then reads the final DEF, the extracted wires and
+each window's activity at the typical corner, and the ratio takes the
+standard cells' power without the SRAMs. Verilator counts the time before the
+dump opens as low time, so the script takes it off before the power run.
