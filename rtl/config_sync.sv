@@ -1,0 +1,185 @@
+// Configuration and snapshot crossing
+module config_sync
+  import as_pkg::*;
+#(
+  parameter int SNAPSHOT_W = 32
+) (
+  // APB side
+  input  logic apb_clk,
+  input  logic apb_rst,
+  input  logic commit_start,
+  input  logic [CONFIG_W-1:0] committed_set,
+  output logic commit_busy,
+  output logic core_ready,
+  output logic snapshot_valid,
+  input  logic snapshot_request,
+  output logic snapshot_answer,
+
+  // core side
+  input  logic core_clk,
+  input  logic core_rst,
+  input  logic apb_rst_core,
+  input  logic apply_allowed,
+  output logic [CONFIG_W-1:0] config_set,
+  output logic config_valid,
+  input  logic [3:0] frame_phase,
+  input  logic [SNAPSHOT_W-1:0] counters,
+  output logic [SNAPSHOT_W-1:0] snapshot
+);
+
+  typedef enum logic [1:0] {
+    SEND_IDLE,
+    SEND_REQUEST,
+    SEND_RELEASE
+  } send_t;
+
+  typedef enum logic [1:0] {
+    TAKE_IDLE,
+    TAKE_APPLY,
+    TAKE_ANSWER
+  } take_t;
+
+  logic commit_request;
+  logic commit_answer;
+  logic commit_request_core;
+  logic commit_answer_core;
+  logic snapshot_request_core;
+  logic snapshot_answer_core;
+  logic snapshot_taken;
+  logic commit_seen;
+  logic snapshot_seen;
+
+  // Synchronize both ways through flops without reset, so that after either
+  // reset alone they still show the other side's state in the first cycle,
+  // and nothing but the next stage sits behind a first stage.
+  sync_2ff #(
+    .WIDTH(4)
+  ) u_sync_apb (
+    .clk(apb_clk),
+    .rst(1'b0),
+    .d({commit_answer_core, config_valid, snapshot_answer_core, snapshot_taken}),
+    .q({commit_answer, core_ready, snapshot_answer, snapshot_valid})
+  );
+
+  sync_2ff #(
+    .WIDTH(2)
+  ) u_sync_core (
+    .clk(core_clk),
+    .rst(1'b0),
+    .d({commit_request, snapshot_request}),
+    .q({commit_request_core, snapshot_request_core})
+  );
+
+  // Send the committed set on a commit, and again whenever the core has
+  // lost its configuration to a core reset
+  send_t send_state;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      send_state <= SEND_IDLE;
+      commit_request <= 1'b0;
+    end else begin
+      case (send_state)
+        SEND_IDLE: begin
+          if (!commit_answer && (commit_start || !core_ready)) begin
+            commit_request <= 1'b1;
+            send_state <= SEND_REQUEST;
+          end
+        end
+        SEND_REQUEST: begin
+          if (commit_answer) begin
+            commit_request <= 1'b0;
+            send_state <= SEND_RELEASE;
+          end
+        end
+        SEND_RELEASE: begin
+          if (!commit_answer) begin
+            send_state <= SEND_IDLE;
+          end
+        end
+        default: begin
+          commit_request <= 1'b0;
+          send_state <= SEND_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign commit_busy = send_state != SEND_IDLE || commit_answer || !core_ready;
+
+  // Ignore both requests while the APB reset pin is low. At power-up the core
+  // can leave reset before the APB flops have taken their reset values, and
+  // must not take their unknown request for a transfer.
+  assign commit_seen = commit_request_core && !apb_rst_core;
+  assign snapshot_seen = snapshot_request_core && !apb_rst_core;
+
+  // Capture the set as soon as the request is seen, and answer once it is
+  // applied between events
+  take_t take_state;
+  logic staged;
+  logic [CONFIG_W-1:0] staging;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      take_state <= TAKE_IDLE;
+      commit_answer_core <= 1'b0;
+      staged <= 1'b0;
+      config_valid <= 1'b0;
+      config_set <= '0;
+    end else begin
+      if (staged && apply_allowed) begin
+        config_set <= staging;
+        config_valid <= 1'b1;
+        staged <= 1'b0;
+      end
+      case (take_state)
+        TAKE_IDLE: begin
+          if (commit_seen) begin
+            staged <= 1'b1;
+            take_state <= TAKE_APPLY;
+          end
+        end
+        TAKE_APPLY: begin
+          if (!commit_seen) begin
+            take_state <= TAKE_IDLE;
+          end else if (!staged) begin
+            commit_answer_core <= 1'b1;
+            take_state <= TAKE_ANSWER;
+          end
+        end
+        TAKE_ANSWER: begin
+          if (!commit_seen) begin
+            commit_answer_core <= 1'b0;
+            take_state <= TAKE_IDLE;
+          end
+        end
+        default: begin
+          commit_answer_core <= 1'b0;
+          take_state <= TAKE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (take_state == TAKE_IDLE && commit_seen) begin
+      staging <= committed_set;
+    end
+  end
+
+  // Copy every counter at the next frame boundary
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      snapshot_answer_core <= 1'b0;
+      snapshot_taken <= 1'b0;
+      snapshot <= '0;
+    end else if (!snapshot_seen) begin
+      snapshot_answer_core <= 1'b0;
+    end else if (!snapshot_answer_core && frame_phase == 4'd0) begin
+      snapshot <= counters;
+      snapshot_answer_core <= 1'b1;
+      snapshot_taken <= 1'b1;
+    end
+  end
+
+endmodule
