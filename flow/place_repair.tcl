@@ -1,0 +1,13 @@
+# Placement repair
+
+# Repair setup before the tree
+# The tree then sees the final cell sizes. Hold waits for the tree, which sets
+# the clock arrivals that it depends on.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+
+# Report the repaired slack
+estimate_parasitics -placement
+report_wns
+report_tns

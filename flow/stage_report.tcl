@@ -1,0 +1,30 @@
+# Stage timing report
+
+# Load the stage
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
+if {![string match 3_* $::env(STAGE_ODB)]} {
+  set_propagated_clock [all_clocks]
+}
+
+# Read the extracted wires of a routed stage at each corner, else estimate them
+set spef [file rootname $::env(RESULTS_DIR)/$::env(STAGE_ODB)].spef
+if {[file exists $spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+
+# Report setup at the slow corner and hold at the fast one
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout}
+
+# Report area and electrical limits
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
