@@ -1,0 +1,71 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is the
+flow's own, at the slow corner for setup and the fast corner for hold, with the
+long-life grade and the uncertainty. Area is the standard cells' and the
+macros'.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 10 10 10 10 8 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - :doc:`trial_synthesis_1`
+     - ``b7b48be``
+     - synthesis
+     - −14
+     -
+     -
+     -
+     -
+     - 63,392
+   * - :doc:`layout_1`
+     - ``a29603c``
+     - detailed route
+     - −13
+     - −79
+     - +10
+     - 3 edges
+     - 0
+     - 77,044
+   * - :doc:`trial_synthesis_2`
+     - ``e30fb06``
+     - synthesis
+     - −154
+     -
+     -
+     -
+     -
+     - 53,312
+   * - :doc:`layout_2`
+     - ``93dc87f``
+     - final
+     - 0
+     - 0
+     - +8.8
+     - 4 edges
+     - 0
+     - 64,833
+   * - :doc:`layout_3`
+     - ``d2bc511``
+     - final
+     - 0
+     - 0
+     - +8.8
+     - 6 edges
+     - 0
+     - 64,770
+
+The synthesis figures are the synthesis tool's own estimate before any repair,
+which counts port delays from the clock source.
+
+Sign-off runs have records of their own: :doc:`signoff_1`.
