@@ -1,0 +1,200 @@
+# Track ambiguity solver
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+export TMPDIR := /tmp
+
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+CASE_FILES := $(shell find tests/cases -type f | sort)
+FLOW_FILES := $(sort $(wildcard flow/*)) tools/pnr.mk
+SIGNOFF_CONFIG := signoff/ambiguity_solver.toml
+
+# Stamp the content of the prerequisites and of $(1), and touch the stamp only
+# when that changes, because build/ outlives checkouts and file dates mislead.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo "$(1)"; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: all model cases bench synth equivalence floorplan place cts route final early early-placed check-layout check-flow ci signoff clean FORCE
+
+all: bench equivalence early final
+
+include tools/synth.mk
+include tools/pnr.mk
+
+# Reference model and its cases
+model:
+	@echo "model: self-checks and the chi-square bound"
+	python3 model/test_model.py
+	python3 model/check_chi.py
+
+cases:
+	@echo "cases: every bench run's folder from the model"
+	python3 model/make_cases.py
+
+# Testbench on the RTL, every run of the design's list
+build/make/bench.md5: design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/models/*.sv) $(CASE_FILES) scripts/run_bench.sh FORCE
+	$(content_stamp)
+
+build/make/bench.passed: build/make/bench.md5
+	rm -f $@
+	scripts/run_bench.sh
+	touch $@
+
+bench: build/make/bench.passed
+
+# Synthesis and its proof against the RTL
+synth: synth-netlist
+
+equivalence: synth-equivalence
+
+# Layout, each stage redone when the content of its inputs changes
+$(PNR_DIR)/floorplan.md5: $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_FILES) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/2_floorplan.def: $(PNR_DIR)/floorplan.md5
+	$(MAKE) --no-print-directory pnr-floorplan
+
+$(PNR_DIR)/place.md5: $(PNR_DIR)/2_floorplan.def $(FLOW_FILES) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/3_place.def: $(PNR_DIR)/place.md5
+	$(MAKE) --no-print-directory pnr-place
+
+$(PNR_DIR)/cts.md5: $(PNR_DIR)/3_place.def $(FLOW_FILES) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/4_cts.def: $(PNR_DIR)/cts.md5
+	$(MAKE) --no-print-directory pnr-cts
+
+$(PNR_DIR)/route.md5: $(PNR_DIR)/4_cts.def $(FLOW_FILES) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/5_route.def: $(PNR_DIR)/route.md5
+	$(MAKE) --no-print-directory pnr-route
+
+$(PNR_DIR)/final.md5: $(PNR_DIR)/5_route.def $(FLOW_FILES) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/final.md5
+	$(MAKE) --no-print-directory pnr-final
+
+floorplan: $(PNR_DIR)/2_floorplan.def
+
+place: $(PNR_DIR)/3_place.def
+
+cts: $(PNR_DIR)/4_cts.def
+
+route: $(PNR_DIR)/5_route.def
+
+final: $(PNR_DIR)/final.def
+
+# Sign-off, the early run redone when the netlist or the constraints change
+build/make/early.md5: $(SYNTH_NETLIST) $(wildcard constraints/*) $(wildcard signoff/*) design.json FORCE
+	$(content_stamp)
+
+build/make/early.passed: build/make/early.md5
+	@echo "early: constraints of both modes on $(SYNTH_NETLIST)"
+	rm -f $@
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff-early
+	touch $@
+
+early: build/make/early.passed
+
+# The constraints and taps on the placed design, in every mode and corner
+early-placed: place
+	@echo "early: constraints and taps of both modes on $(PNR_DIR)/3_place.def"
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out build/signoff-early-placed
+
+# The final layout's slack, on its extracted wires, and the router's
+# violations against the open items
+check-flow: final
+	@echo "check-flow: final layout against signoff/pending"
+	python3 scripts/check_flow.py --report $(PNR_DIR)/6_final_report.log \
+	  --route-log $(PNR_DIR)/logs/asap7/ambiguity_solver/base/5_2_route.log --pending signoff/pending
+
+# Checks of every landing
+ci:
+	@echo "ci: reference model"
+	$(MAKE) --no-print-directory model
+	@echo "ci: design, bench, coverage and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
+	@echo "ci: synthesis and its equivalence with the RTL"
+	$(MAKE) --no-print-directory synth equivalence
+	@echo "ci: layout at full size through detailed routing to the final database"
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory early-placed
+	$(MAKE) --no-print-directory pnr-check
+	$(MAKE) --no-print-directory check-flow
+
+check-layout: final
+	@echo "check-layout: floorplan and scan targets, then the layout checks"
+	$(MAKE) --no-print-directory pnr-check
+	signoff run $(SIGNOFF_CONFIG) --only layout --out build/signoff-layout
+
+signoff: final
+	@echo "signoff: every check, log in build/signoff"
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+
+clean:
+	rm -rf build/make build/synth $(EQ_DIR) build/bench build/pnr build/signoff build/signoff-early build/signoff-layout
+
+FORCE:
+
+# Scan shift and unknown values, the simulator's commands in tools/sim.mk
+include tools/sim.mk
+
+.PHONY: scan-report scan-sim xprop-sim
+
+scan-report:
+	@echo "scan-report: chains of $(FINAL_NETLIST)"
+	@mkdir -p build/scansim
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) --report build/scansim/chains.txt --plusargs build/scansim/chains.args; \
+	  status=$$?; cat build/scansim/chains.txt; exit $$status
+
+scan-sim:
+	@echo "scan-sim: shift through every chain of $(FINAL_NETLIST)"
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/scan_shift_sim $(FINAL_NETLIST)
+
+xprop-sim:
+	@echo "xprop-sim: control outputs after reset, RTL and final netlist"
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/xprop_sim rtl
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/xprop_sim netlist $(FINAL_NETLIST)
+
+# Own checks of the final layout, for targets that sign-off does not measure
+.PHONY: own-checks check-vt-mix check-clock-layers check-clock-skew check-power-ratio
+
+OWN_CHECKS_DIR := build/own-checks
+
+check-vt-mix: final
+	@echo "check-vt-mix: SLVT share of the logic cells"
+	python3 scripts/check_vt_mix.py --def $(PNR_DIR)/final.def
+
+check-clock-layers: final
+	@echo "check-clock-layers: clock trunk up to the root gates on M6 and M7"
+	python3 scripts/check_clock_layers.py --def $(PNR_DIR)/final.def
+
+check-clock-skew: final
+	@echo "check-clock-skew: skew, insertion delay and clock transitions, logs in $(OWN_CHECKS_DIR)"
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  echo "check-clock-skew: $$corner corner"; \
+	  SKEW_CORNER=$$corner SKEW_DEF=$(PNR_DIR)/final.def SKEW_SPEF=$(PNR_RESULTS)/6_final.spef \
+	    openroad -exit -no_init -threads 4 scripts/check_clock_skew.tcl > $(OWN_CHECKS_DIR)/clock_skew_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -E "^(check_clock_skew|FIGURE|CLOCK SKEW)" $(OWN_CHECKS_DIR)/clock_skew_$$corner.log; \
+	done; \
+	exit $$status
+
+check-power-ratio: final bench
+	@echo "check-power-ratio: idle to full-load standard-cell power on the routed netlist"
+	python3 scripts/power_ratio.py --netlist $(PNR_RESULTS)/6_final.v --definition $(PNR_DIR)/final.def \
+	  --spef $(PNR_RESULTS)/6_final.spef --work build/power
+
+own-checks: final
+	@echo "own-checks: every own check of the final layout"
+	$(MAKE) --no-print-directory -k check-vt-mix check-clock-layers check-clock-skew check-power-ratio
