@@ -9,27 +9,86 @@ to M9.
 Hand-off views
 --------------
 
+``make views`` gathers the views of the final layout in ``build/views/`` and
+checks them with ``scripts/check_views.py``. It never rebuilds the layout: it
+copies the routed files out of ``build/pnr`` at once and makes the rest from
+those copies. None of these files is committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 30 44
 
    * - View
+     - File
      - Made by
    * - GDS
-     - ``make final``, as ``build/pnr/final.gds``
-   * - LEF abstract, Liberty (slow and fast)
-     - not made yet: the views of the block for the chip level are still open
+     - ``ambiguity_solver.gds``
+     - A copy of ``build/pnr/final.gds``.
+   * - LEF abstract
+     - ``ambiguity_solver.lef``
+     - The router's abstract writer, with every layer in use blocked over the
+       whole die, in the slow session.
    * - Netlist
-     - ``make final``, as ``6_final.v`` in the flow's results folder under
-       ``build/pnr/results/``
+     - ``ambiguity_solver.v``
+     - A copy of the final netlist ``6_final.v``.
    * - SPEF
-     - ``make final``, beside the netlist
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the
-       long-life grade in ``constraints/long_life_grade.tcl``
+     - ``ambiguity_solver.spef``
+     - A copy of ``6_final.spef``. The flow extracts once, with the kit's
+       single set of rules, so this one file serves both corners.
+   * - SDC, functional and scan shift
+     - ``ambiguity_solver_func.sdc``, ``ambiguity_solver_shift.sdc``
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` with
+       ``constraints/long_life_grade.tcl`` written in, as synthesis writes it
+       for the router. Both still source ``/opt/signoff/sdc.tcl`` for the
+       port budgets.
+   * - Liberty, slow and fast
+     - ``ambiguity_solver_slow.lib``, ``ambiguity_solver_fast.lib``
+     - The router's timing model of the functional mode, one session for each
+       corner with only that corner's libraries loaded, on the extracted
+       wires, from the functional SDC without its ``set_driving_cell`` line.
 
-None of these is committed. ``make`` rebuilds them from the checkout and the
-installed tools.
+Each timing view holds the long-life grade's derates already. Don't derate the
+block's cell again at the top. The views leave out the exceptions that name
+pins inside the block, which are the crossing bounds between the two clocks.
+
+The figures below come from ``make views`` on 22 December 2026, on the layout
+that ``make final`` wrote at 13:16 UTC from a tree at ``48ae0a7`` (netlist MD5
+``0fb3bc3f``). Clock-to-output is the first entry of each table, at the
+lightest load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Worst setup slack in the session
+     - +16.8 ps
+     - +166.8 ps
+   * - Worst hold slack in the session
+     - +20.7 ps
+     - +8.8 ps
+   * - Clock-to-output, late, ``core_clk``
+     - 585.7 to 750.6 ps
+     - 327.2 to 409.6 ps
+   * - Clock-to-output, late, ``apb_pclk``
+     - 380.7 to 830.6 ps
+     - 204.6 to 427.4 ps
+   * - Least period, ``core_clk`` and ``apb_pclk``
+     - 892.2 ps and 1,481.2 ps
+     - 518.9 ps and 724.3 ps
+
+The check found all 464 port bits of the netlist as pins of the abstract and of
+both timing views, both clocks as clock pins, and every one of the 396
+clock-to-output arcs of the fast view 39 to 49% below the slow one. It fails a
+fast figure within 5% of the slow one.
+
+Two trials in the same run show what the sessions guard against. A fast view
+written in one session with both corners loaded kept the fast clock-to-output,
+but took the slow least periods, 892.2 and 1,481.2 ps, and the check failed it.
+A fast view written from the SDC with the driving cells came out the same, byte
+for byte, as the one without, so in this run the driving cell cost nothing.
 
 Clocks
 ------
