@@ -51,10 +51,12 @@ Each timing view holds the long-life grade's derates already. Don't derate the
 block's cell again at the top. The views leave out the exceptions that name
 pins inside the block, which are the crossing bounds between the two clocks.
 
-The figures below come from ``make views`` on 22 December 2026, on the layout
-that ``make final`` wrote at 13:16 UTC from a tree at ``48ae0a7`` (netlist MD5
-``0fb3bc3f``). Clock-to-output is the first entry of each table, at the
-lightest load.
+The figures below come from ``make views`` at ``88c8c91`` on 22 December 2026,
+on the layout that ``make final`` wrote at 13:59 UTC (netlist MD5
+``42bf0720``), from a tree at ``48ae0a7`` with a clock tree script not yet
+committed. Clock-to-output is the first entry of each table, at the lightest
+load. The slow session's setup miss is that layout's, seen in the functional
+mode on the extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -64,31 +66,32 @@ lightest load.
      - Slow
      - Fast
    * - Worst setup slack in the session
-     - +16.8 ps
-     - +166.8 ps
+     - **-8.1 ps**
+     - +159.8 ps
    * - Worst hold slack in the session
-     - +20.7 ps
-     - +8.8 ps
+     - +17.9 ps
+     - +4.1 ps
    * - Clock-to-output, late, ``core_clk``
-     - 585.7 to 750.6 ps
-     - 327.2 to 409.6 ps
+     - 573.2 to 775.5 ps
+     - 324.0 to 417.5 ps
    * - Clock-to-output, late, ``apb_pclk``
-     - 380.7 to 830.6 ps
-     - 204.6 to 427.4 ps
+     - 384.3 to 821.4 ps
+     - 206.0 to 421.9 ps
    * - Least period, ``core_clk`` and ``apb_pclk``
-     - 892.2 ps and 1,481.2 ps
-     - 518.9 ps and 724.3 ps
+     - 897.8 ps and 1,473.9 ps
+     - 516.3 ps and 724.8 ps
 
 The check found all 464 port bits of the netlist as pins of the abstract and of
 both timing views, both clocks as clock pins, and every one of the 396
 clock-to-output arcs of the fast view 39 to 49% below the slow one. It fails a
 fast figure within 5% of the slow one.
 
-Two trials in the same run show what the sessions guard against. A fast view
-written in one session with both corners loaded kept the fast clock-to-output,
-but took the slow least periods, 892.2 and 1,481.2 ps, and the check failed it.
-A fast view written from the SDC with the driving cells came out the same, byte
-for byte, as the one without, so in this run the driving cell cost nothing.
+Two trials on the layout of 13:16 UTC, at ``48ae0a7``, show what the sessions
+guard against. A fast view written in one session with both corners loaded
+kept the fast clock-to-output, but took the slow least periods, 892.2 and
+1,481.2 ps, and the check failed it. A fast view written from the SDC with the
+driving cells came out the same, byte for byte, as the one without, so in that
+run the driving cell cost nothing.
 
 Clocks
 ------
