@@ -196,8 +196,8 @@ on a miss. Logs of the timing and power runs go to ``build/own-checks`` and
      - pass at slow, fast open
    * - Idle power, ``check-power-ratio``
      - 15% of full load
-     - No figure yet. The routed netlist's bench had not finished building
-       after 17 minutes.
+     - No figure yet. On the layout of ``48ae0a7`` the netlist bench did not
+       finish translating in Verilator, as the table below shows.
      - open
 
 The SLVT check counts the masters in the layout's component list and sorts
@@ -227,3 +227,46 @@ that window alone. OpenROAD then reads the final DEF, the extracted wires and
 each window's activity at the typical corner, and the ratio takes the
 standard cells' power without the SRAMs. Verilator counts the time before the
 dump opens as low time, so the script takes it off before the power run.
+
+The bench runs on cell models that Yosys writes from the kit's typical
+libraries, with the bench's own model of the clock gate, in place of the
+kit's Verilog models, which build each flip-flop from a UDP table with timing
+checks. Whether that shortens the build is not shown yet. The build traces the nets whose
+names start with an underscore, which are most of the netlist's nets, since
+the activity file would otherwise miss them. One build serves both windows, and
+the two windows run side by side. The script prints the time of each step, and
+then sums each window's power by kind (registers, clock gates, clock buffers,
+logic) and by unit from OpenROAD's report of every instance.
+
+You can see the check fail on a bad input with a workload log that lacks the
+idle window's figures. It stops before the build with "lacks idle_start_ns,
+idle_end_ns" and ``POWER RATIO FAIL``.
+
+The table gives the build times on the routed netlist of ``48ae0a7``
+(292,086 instances), measured beside a sign-off run on the same machine. Neither
+build reached the C++ compiler, so no window was simulated and no power was
+reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Build
+     - Wall time
+     - Peak memory
+     - Outcome
+   * - Kit's Verilog models, no underscore nets traced, translation only
+     - 18 min 49 s
+     - 6.8 GB
+     - translated, 695 MB of C++, not compiled
+   * - Models from the libraries, underscore nets traced
+     - 11 min 27 s
+     - 13.5 GB
+     - stopped, still translating at the 12 GB memory budget
+
+The power step alone ran once on the same layout, with an activity file that
+annotates no pin, so OpenROAD used its default activity and not the workload.
+It took 13 min 44 s and 4.6 GB at 4 threads, most of it for the report of
+every instance. The standard cells' leakage at the typical corner is 0.461 mW
+of 714.2 mW in that run, and the instance sums match the report's groups. That
+run gives no ratio.

@@ -42,3 +42,9 @@ report_activity_annotation
 
 # Report the power by group
 report_power
+
+# Write the power of every instance for the sums by unit
+sta::redirect_file_begin $::env(POWER_INSTANCES)
+report_power -instances [get_cells *] -digits 6
+sta::redirect_file_end
+puts "power_window: instances in $::env(POWER_INSTANCES)"
