@@ -81,3 +81,46 @@ pnr-check:
 	@echo "pnr: floorplan and scan targets"
 	python3 scripts/check_layout.py --config $(PNR_CONFIG) \
 	  --floorplan $(PNR_DIR)/2_1_floorplan.def --placed $(PNR_DIR)/3_place.def
+
+# Equivalence of the final netlist with the RTL. Scan is held off, and the
+# chain outputs, which the RTL ties low, leave both designs. Tap, fill and
+# decap cells carry no function and are taken out of the copy.
+PNR_EQ_DIR := build/eqcheck-final
+PNR_EQ_LIBS := $(SYNTH_LIBS) $(foreach vt,RVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+.PHONY: pnr-equivalence
+
+$(PNR_EQ_DIR)/inputs.md5: $(PNR_DIR)/final.def design.json $(RTL_FILES) tools/pnr.mk FORCE
+	$(call content_stamp,$(SYNTH_TOOL) $(EQ_TOOL) $(shell md5sum < $(PNR_RESULTS)/6_final.v))
+
+$(PNR_EQ_DIR)/passed: $(PNR_EQ_DIR)/inputs.md5
+	@echo "eqcheck: $(PNR_RESULTS)/6_final.v against the RTL, log in $(PNR_EQ_DIR)/eqcheck.log"
+	@rm -rf $(PNR_EQ_DIR)/in $(PNR_EQ_DIR)/passed
+	@mkdir -p $(PNR_EQ_DIR)/in
+	@gatesyn ref --top ambiguity_solver $(addprefix --lib ,$(PNR_EQ_LIBS)) --remove-port scan_out \
+	  -o $(PNR_EQ_DIR)/in/ref.v --findings $(PNR_EQ_DIR)/in/ref.findings $(RTL_FILES) > $(PNR_EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(PNR_EQ_DIR)/ref.log; exit 1; }
+	@python3 scripts/netlist_without_scan_out.py $(PNR_RESULTS)/6_final.v $(PNR_EQ_DIR)/in/final.v
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/final.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'ambiguity_solver'"; \
+	  echo "verilog_design2_top: 'ambiguity_solver'"; \
+	  libs=$$(printf "'%s', " $(PNR_EQ_LIBS)); echo "liberty_files: [$${libs%, }]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'apb_pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; } > $(PNR_EQ_DIR)/job.yaml
+	@cd -P $(PNR_EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -3 eqcheck.log; echo "eqcheck: exit $$status"; test $$status -eq 0
+	@touch $@
+
+pnr-equivalence: $(PNR_EQ_DIR)/passed
