@@ -115,9 +115,12 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        which retire 312 decisions per 1,000 cycles against the limit of 375,
        and lose sector 5.
      - serious
-     - ``ENGINES`` stays 6, because the throughput limit needs it and trial
-       synthesis fits the sign-off command's size.
-     - ``workload`` and trial synthesis.
+     - ``ENGINES`` stays 6, because the throughput limit needs it. Trial
+       synthesis gives 190,724 cells, within the sign-off size check but above
+       the size at which a whole sign-off run is known to fit the build
+       machine, which ``signoff/pending`` lists.
+     - ``workload`` (375.0 decisions per 1,000 cycles) and
+       ``runs/trial_synthesis_2``.
    * - S3
      - A core reset in the hit phase: the waiting hits and candidates are both
        of the cut event, parity matches, and the event is resolved with hits

@@ -64,8 +64,22 @@ macros'.
      - 6 edges
      - 0
      - 64,770
+   * - :doc:`layout_4`
+     - this record's commit
+     - final
+     - 0
+     - 0
+     - +8.0
+     -
+     - 0
+     - 64,893
+
+The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
+an earlier history of this repository that was not kept. Its last state was
+imported as the first commits of this history (``5204183`` to ``48ae0a7``),
+and later records name commits of this history.
 
 The synthesis figures are the synthesis tool's own estimate before any repair,
 which counts port delays from the clock source.
 
-Sign-off runs have records of their own: :doc:`signoff_1`.
+Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`.

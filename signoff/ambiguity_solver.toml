@@ -2,6 +2,9 @@
 include = "signoff/ambiguity_solver.limits.toml"
 design = "design.json"
 
+# Tool time-outs doubled for a block of about 190,000 cells
+patience = 2
+
 # The layout folder; -D layout=FOLDER judges another one
 [vars]
 layout = "build/pnr"
