@@ -15,7 +15,8 @@ PNR_RESULTS = $(PNR_WORK)/results/asap7/ambiguity_solver/base
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) WORK_HOME=$(PNR_WORK) \
   OPENROAD_EXE=/usr/local/bin/laypnr PNR_SDC_FILE=$(PNR_FLOW_SDC) \
-  SDC_FILE=$(PNR_FLOW_SDC) TMPDIR=/tmp CTS_ARGS="$(PNR_CTS_ARGS)"
+  SDC_FILE=$(PNR_FLOW_SDC) TMPDIR=/tmp CTS_ARGS="$(PNR_CTS_ARGS)" \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_hook.tcl)
 # Bound the tree's skew, which it would otherwise spend on timing
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -105,6 +106,7 @@ $(PNR_EQ_DIR)/passed: $(PNR_EQ_DIR)/inputs.md5
 	  -o $(PNR_EQ_DIR)/in/ref.v --findings $(PNR_EQ_DIR)/in/ref.findings $(RTL_FILES) > $(PNR_EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(PNR_EQ_DIR)/ref.log; exit 1; }
 	@python3 scripts/netlist_without_scan_out.py $(PNR_RESULTS)/6_final.v $(PNR_EQ_DIR)/in/final.v
+	@cp -r $(SYNTH_DIR)/stages $(PNR_EQ_DIR)/in/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/final.v', 'in/ref.v.boxes']"; \
@@ -117,6 +119,9 @@ $(PNR_EQ_DIR)/passed: $(PNR_EQ_DIR)/inputs.md5
 	  echo "clock: ['core_clk', 'apb_pclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "reset: {core_rst_n: 0, apb_presetn: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: 3600"; } > $(PNR_EQ_DIR)/job.yaml
 	@cd -P $(PNR_EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
