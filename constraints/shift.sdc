@@ -47,3 +47,17 @@ set_input_delay {*}$outside -min 0 $apb_inputs
 set_input_delay {*}$outside -max 3000 $apb_inputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 set_output_delay {*}$outside -max 3000 $apb_outputs
+
+# Crossings between the clocks
+
+# In shift every flop takes its scan input, so the functional inputs of the
+# synchronizers and of the held words capture nothing. Bound them as in the
+# functional mode: one core period for setup, and no hold check, since the two
+# clocks have no fixed phase and the words stay still while a request crosses.
+set into_core [get_pins {u_config_sync.u_sync_core.meta*/D u_config_sync.staging*/D}]
+set_max_delay -ignore_clock_latency 909 -from [get_clocks apb_pclk] -to $into_core
+set_false_path -hold -from [get_clocks apb_pclk] -to $into_core
+
+set into_apb [get_pins {u_config_sync.u_sync_apb.meta*/D u_apb_regs.apb_prdata*/D}]
+set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to $into_apb
+set_false_path -hold -from [get_clocks core_clk] -to $into_apb
