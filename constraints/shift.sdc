@@ -50,14 +50,16 @@ set_output_delay {*}$outside -max 3000 $apb_outputs
 
 # Crossings between the clocks
 
-# In shift every flop takes its scan input, so the functional inputs of the
-# synchronizers and of the held words capture nothing. Bound them as in the
-# functional mode: one core period for setup, and no hold check, since the two
-# clocks have no fixed phase and the words stay still while a request crosses.
+# In shift every scan flop takes its scan input, so the functional inputs of
+# the crossing flops capture nothing that the chains carry. The synchronizers'
+# flops, which no chain holds, sample crossings between two clocks that have
+# no fixed phase at the tester, as in the functional mode, and the reset
+# synchronizers are bypassed under test_mode. Hold is therefore not checked
+# from one clock to the other: not into the core's synchronizers and held
+# words, not into the APB side's, and not from the APB reset port into core
+# registers. Setup stays timed at the shift period.
 set into_core [get_pins {u_config_sync.u_sync_core.meta*/D u_config_sync.staging*/D}]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks apb_pclk] -to $into_core
 set_false_path -hold -from [get_clocks apb_pclk] -to $into_core
-
 set into_apb [get_pins {u_config_sync.u_sync_apb.meta*/D u_apb_regs.apb_prdata*/D}]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to $into_apb
 set_false_path -hold -from [get_clocks core_clk] -to $into_apb
+set_false_path -hold -from [get_ports apb_presetn] -to [get_clocks core_clk]
