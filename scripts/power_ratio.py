@@ -76,7 +76,10 @@ def write_cell_models(folder):
 
 # Build the netlist bench once for both windows
 # Split output lets make compile on every thread. The activity file misses the
-# netlist's nets that start with an underscore unless they are traced.
+# netlist's nets that start with an underscore unless they are traced. Tracing
+# stops at the design's own nets (depth 3: bench, harness, design), since the
+# cells' inner signals added over 300 trace files of 4.5 MB, which took about
+# 20 minutes each to compile at -O1; trace code compiles without optimization.
 def build_bench(netlist, work, threads):
     binary = work / "obj" / "power_bench"
     bench = [ROOT / "rtl/as_pkg.sv"]
@@ -92,8 +95,9 @@ def build_bench(netlist, work, threads):
 
     # Translate and compile the netlist with the bench
     say(f"building the netlist bench from {netlist}, log in {work}/build.log")
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", str(threads),
-               "--output-split", "30000", "--output-split-cfuncs", "3000", "-CFLAGS", "-O1",
+    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "--trace-depth", "3",
+               "-j", str(threads), "--output-split", "30000", "--output-split-cfuncs", "3000",
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", "power_window_tb", "-Mdir", str(work / "obj"), "-o", "power_bench"]
     command += [str(path) for path in models + [netlist] + bench]
@@ -148,12 +152,23 @@ def check_figures(name, text, windows):
 # Count the window's durations from its start
 # The simulator counts the time before the dump opened as low time, so take
 # it off T0 and give the file the window's length.
-def cut_to_window(raw, cooked, window):
+def cut_to_window(raw, cooked, window, top="power_window_tb"):
     start_ps = window[0] * 1000
     length_ps = (window[1] - window[0]) * 1000
     t0 = re.compile(r"\(T0 (\d+)\)")
+    top_instance = re.compile(r"^ \(INSTANCE (\S+)")
+    skipping = 0
     with open(raw) as source, open(cooked, "w") as target:
         for line in source:
+            # The simulator writes the package's parameters as a second top
+            # instance, which the timer's reader refuses: keep the bench alone.
+            if skipping:
+                skipping += line.count("(") - line.count(")")
+                continue
+            match = top_instance.match(line)
+            if match and match.group(1) != top:
+                skipping = line.count("(") - line.count(")")
+                continue
             if line.startswith("(DURATION"):
                 line = f"(DURATION {length_ps})\n"
             elif "(T0 " in line:
