@@ -56,7 +56,8 @@
       "+test=reset_resolve",
       "+test=apb_reset",
       "+test=commit_straddle",
-      "+test=workload"
+      "+test=workload",
+      "+test=trailer_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,6 +16,7 @@ runs=(
   "+test=apb_reset"
   "+test=commit_straddle"
   "+test=workload"
+  "+test=trailer_hold"
 )
 period_ns=0.909
 build=build/bench

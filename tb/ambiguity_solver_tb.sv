@@ -22,6 +22,11 @@ module ambiguity_solver_tb;
   localparam int RESET_EDGES = 4;
   localparam int STALL_LIMIT = 100000;
   localparam int RUN_LIMIT = 10000000;
+  // trailer_hold: track output held off this long after the candidate phase
+  // ends, and the most cycles from the last track beat to the trailer after it
+  localparam int TRAILER_HOLD_CYCLES = 2000;
+  localparam int TRAILER_GAP_LIMIT = 3;
+  localparam longint NO_RELEASE = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int APB_READY_LIMIT = 64;
   localparam int DRAIN_CYCLES = 256;
   localparam int CYCLES_SLACK = 8;
@@ -207,6 +212,11 @@ module ambiguity_solver_tb;
   bit trk_waiting = 1'b0;
   logic [144:0] trk_held;
 
+  // trailer_hold
+  bit hold_mode = 1'b0;
+  longint hold_release_cycle = NO_RELEASE;
+  longint last_track_cycle = -1;
+
   // totals
   longint cycle_count = 0;
   longint progress_cycle = 0;
@@ -275,10 +285,11 @@ module ambiguity_solver_tb;
     core_high_ps = $rtoi(core_period_ns * 1000.0 + 0.5) / 2;
     core_low_ps = $rtoi(core_period_ns * 1000.0 + 0.5) - core_high_ps;
     gaps_on = test_name == "backpressure";
+    hold_mode = test_name == "trailer_hold";
     if (test_name == "backpressure") begin
       stall_chance_per_64 = 1;
       stall_length_max = 128;
-    end else if (test_name == "workload") begin
+    end else if (test_name == "workload" || hold_mode) begin
       stall_chance_per_64 = 0;
       stall_length_max = 1;
     end else begin
@@ -298,7 +309,8 @@ module ambiguity_solver_tb;
     string folder;
     int a_total;
     int b_total;
-    folder = {"tests/cases/", test_name, "/"};
+    // trailer_hold runs the smoke case with its own track output plan
+    folder = {"tests/cases/", hold_mode ? "smoke" : test_name, "/"};
     foreach (size_words[i]) size_words[i] = 'x;
     $readmemh({folder, "sizes.hex"}, size_words);
     if ($isunknown(size_words[6])) fail({"cannot read ", folder, "sizes.hex"});
@@ -611,6 +623,7 @@ module ambiguity_solver_tb;
   task automatic take_track(logic [144:0] beat);
     int engine;
     int p;
+    last_track_cycle = cycle_count;
     tracks_received++;
     event_tracks++;
     engine = int'(beat[126:124]);
@@ -643,8 +656,20 @@ module ambiguity_solver_tb;
 
   task automatic take_trailer(logic [144:0] beat);
     string used;
+    longint drained;
     trailers_received++;
     last_trailer_cycle = cycle_count;
+
+    // Every engine finished long before the release, so once the FIFOs have
+    // drained the trailer follows at once, in whatever phase of the frame
+    if (hold_mode) begin
+      drained = (last_track_cycle > hold_release_cycle) ? last_track_cycle : hold_release_cycle;
+      if (cycle_count - drained > TRAILER_GAP_LIMIT)
+        fail($sformatf("trailer_hold: trailer of event %0d came %0d cycles after the output drained, limit %0d",
+                       event_index, cycle_count - drained, TRAILER_GAP_LIMIT));
+      $display("%s trailer_hold: trailer %0d cycles after the output drained", stamp(), cycle_count - drained);
+      hold_release_cycle = NO_RELEASE;
+    end
     if (phase != PHASE_RESOLVE && phase != PHASE_UNKNOWN)
       fail($sformatf("trailer of event %0d before its candidate phase ended", event_index));
     if (alive_a) begin
@@ -723,6 +748,16 @@ module ambiguity_solver_tb;
     else if (int'(ready_random[13:8]) < stall_chance_per_64)
       stall_left = 1 + int'(ready_random[30:14]) % stall_length_max;
     trk_ready_next = started && stall_left == 0;
+
+    // trailer_hold: hold the track output off from the start of each event
+    // until long after its candidate phase, when every engine has finished and
+    // its tracks wait in the output FIFOs. Each event is released five cycles
+    // later in the frame than the one before.
+    if (hold_mode) begin
+      if (phase == PHASE_RESOLVE && hold_release_cycle == NO_RELEASE)
+        hold_release_cycle = cycle_count + TRAILER_HOLD_CYCLES + 5 * event_index;
+      trk_ready_next = started && cycle_count >= hold_release_cycle;
+    end
   endtask
 
   // APB transfer
