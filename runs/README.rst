@@ -65,7 +65,7 @@ macros'.
      - 0
      - 64,770
    * - :doc:`layout_4`
-     - this record's commit
+     - ``6a6cee1``
      - final
      - 0
      - 0
@@ -73,6 +73,15 @@ macros'.
      -
      - 0
      - 64,893
+   * - :doc:`layout_5`
+     - ``78c7c51``
+     - final
+     - 0
+     - 0
+     - +7.7
+     -
+     - 0
+     - 64,865
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
@@ -82,4 +91,5 @@ and later records name commits of this history.
 The synthesis figures are the synthesis tool's own estimate before any repair,
 which counts port delays from the clock source.
 
-Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`.
+Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
+:doc:`signoff_3`. The RTL freeze and its outline are in :doc:`rtl_freeze`.

@@ -1,0 +1,54 @@
+RTL freeze
+==========
+
+The RTL is frozen at the content of ``rtl/`` at commit ``bcd10fa``, unchanged
+since, on the outline below. A later RTL change needs a reason from a report, a
+review finding or a failing test, and that reason goes into its commit message
+and into this record.
+
+Frozen outline
+--------------
+
+Set by :doc:`layout_2`, on the 190,724-cell netlist of
+:doc:`trial_synthesis_2`, and kept by every layout since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die, width x height
+     - 332.046 x 277.02 um
+   * - Die area
+     - 91,983 um²
+   * - Core, width x height
+     - 329.886 x 274.86 um, 90,672 um²
+   * - Aspect ratio
+     - 1.199:1, long edges north and south
+   * - Starting utilization
+     - 62.6% of the core at the floorplan (target 62%)
+   * - Utilization after routing
+     - 72% (:doc:`layout_5`)
+
+What stood at the freeze
+------------------------
+
+* The bench passes 10 of 10 runs; coverage 98.97% of lines and 98.11% of
+  branches; mutants 28 of 30 and 19 of 20 in control (sign-off's bench,
+  coverage and mutants groups, :doc:`signoff_3`).
+* Synthesis and the final netlist are proved equal to the RTL by the
+  equivalence checker (``make equivalence``, ``make pnr-equivalence``).
+* Workload: 375.0 decisions per 1,000 cycles in the resolve phase and a
+  rescore loop of 28 cycles (bench ``workload``).
+
+Known weaknesses carried past the freeze, each left as it stands and listed:
+
+* A SNAPSHOT request overtaken by a core reset shorter than the
+  synchronizer's round trip can still set SNAPSHOT_VALID afterwards, with
+  words read before the reset.
+* Three mutants survive the bench: the frame timer's low-count compare, the
+  engine control's finish state and two scorer weights (``start_2``,
+  ``w_chi_3``).
+* The block is 2.3 times the specification's estimate of 82,000 cells
+  (``doc/design_review.rst`` S2).
