@@ -101,8 +101,9 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
      - No change. Port budgets count from the mean clock arrival, so insertion
        delay is outside them. The port registers must sit within the sign-off
        port-skew window.
-     - Sign-off ``clocks`` after the clock tree, and the ``trk_*`` paths at the
-       slow corner with the grade.
+     - Sign-off ``clocks`` after the clock tree (port skew 22.5 ps of 45.45 ps
+       at SS, ``runs/signoff_3``), and the ``trk_*`` paths at the slow corner
+       with the grade (sign-off ``slack``, same run).
    * - S1
      - 270 candidates of one sector: the engine either stops taking them and
        the stream hangs before ``tlast``, or wraps and corrupts its lists.
@@ -116,9 +117,9 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        and lose sector 5.
      - serious
      - ``ENGINES`` stays 6, because the throughput limit needs it. Trial
-       synthesis gives 190,724 cells, within the sign-off size check but above
-       the size at which a whole sign-off run is known to fit the build
-       machine, which ``signoff/pending`` lists.
+       synthesis gives 190,724 cells, within the sign-off size check. A whole
+       sign-off run at this size fits the build machine at four jobs and takes
+       1 h 46 min (``runs/signoff_3``).
      - ``workload`` (375.0 decisions per 1,000 cycles) and
        ``runs/trial_synthesis_2``.
    * - S3

@@ -34,9 +34,10 @@ Set by :doc:`layout_2`, on the 190,724-cell netlist of
 What stood at the freeze
 ------------------------
 
-* The bench passes 10 of 10 runs; coverage 98.97% of lines and 98.11% of
-  branches; mutants 28 of 30 and 19 of 20 in control (sign-off's bench,
-  coverage and mutants groups, :doc:`signoff_3`).
+* The bench passes 11 of 11 runs, and gate simulation 22 of 22; coverage
+  98.97% of lines and 98.11% of branches; mutants 29 of 30 and 19 of 20 in
+  control (sign-off's bench, gatesim, coverage and mutants groups,
+  :doc:`signoff_3`).
 * Synthesis and the final netlist are proved equal to the RTL by the
   equivalence checker (``make equivalence``, ``make pnr-equivalence``).
 * Workload: 375.0 decisions per 1,000 cycles in the resolve phase and a
@@ -47,8 +48,9 @@ Known weaknesses carried past the freeze, each left as it stands and listed:
 * A SNAPSHOT request overtaken by a core reset shorter than the
   synchronizer's round trip can still set SNAPSHOT_VALID afterwards, with
   words read before the reset.
-* Three mutants survive the bench: the frame timer's low-count compare, the
-  engine control's finish state and two scorer weights (``start_2``,
-  ``w_chi_3``).
+* Two mutants survive the bench, and change no output by the reasoning in the
+  README: the frame timer's carry compare and the scorer's ``w_chi_3``
+  enable. A third, the engine control's finished state, is caught by the
+  ``trailer_hold`` run since ``5df17e7``.
 * The block is 2.3 times the specification's estimate of 82,000 cells
   (``doc/design_review.rst`` S2).

@@ -94,3 +94,23 @@ the shift mode fail by 3.0 ns from ``apb_presetn``, and left hold misses of up
 to 251 ps from that port into core registers (``signoff --only slack`` on
 layout 4), so the bound was taken out again and the APB reset port joined the
 unchecked hold paths.
+
+Bench groups again, with the trailer_hold run
+---------------------------------------------
+
+``signoff run signoff/ambiguity_solver.toml --only
+bench,gatesim,coverage,mutants -j 4 --record`` at commit ``5df17e7``, which adds
+the bench run ``trailer_hold``. Its figures equal those above, so
+``runs/signoff.csv`` is unchanged.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 76 s
+   PASS  coverage     3 of 3 items passed, 104 s
+   PASS  gatesim      22 of 22 items passed, 955 s
+   PASS  mutants      2 of 2 items passed, 1094 s
+   all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   note: survivor 22 (all): rtl/frame_timer.sv:24 ... low_wraps
+   note: survivor 110 (control): rtl/scorer.sv:115 ... w_chi_3
+   SIGNOFF PARTIAL ambiguity_solver (not signed off): 4 passed; not applicable: record
