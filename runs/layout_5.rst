@@ -60,7 +60,7 @@ Own checks on the final netlist and layout:
 
 .. code-block:: text
 
-   make pnr-equivalence   eqcheck: exit 0, EQUIVALENT from core_rst_n=0, apb_presetn=0,
+   make pnr-equivalence   exit 0, equivalent from core_rst_n=0, apb_presetn=0,
                           scan_en=0, test_mode=0, 42 SRAMs compared at their pins
    make scan-sim          16 chains, 39,985 flops, 0 mismatches
    make xprop-sim         RTL and final netlist: 0 unknown control outputs after reset
@@ -84,7 +84,7 @@ RTL (``make pnr-equivalence``, exit 0 in about five minutes, from both resets
 held low, with scan held off). The whole sign-off run on this layout is
 :doc:`signoff_3`.
 
-``make views`` wrote the hand-off views of this layout, one laypnr session a
+``make views`` wrote the hand-off views of this layout, one router session a
 corner, and its checks pass. Its slow-corner session, on the flow's extracted
 wires and with the constraints' driving cells taken out, reads a setup slack
 of −5.8 ps, where sign-off, on its own extraction, reads +10.2 ps
