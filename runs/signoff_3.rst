@@ -114,3 +114,18 @@ the bench run ``trailer_hold``. Its figures equal those above, so
    note: survivor 22 (all): rtl/frame_timer.sv:24 ... low_wraps
    note: survivor 110 (control): rtl/scorer.sv:115 ... w_chi_3
    SIGNOFF PARTIAL ambiguity_solver (not signed off): 4 passed; not applicable: record
+
+DRC on other windows
+--------------------
+
+The deck of the whole run covers a draw of 191 of the die's 952 windows. Two
+more draws on the same layout, ``signoff run ... --only drc --seed 2`` and
+``--seed 3`` (each ``-j 4``, at commit ``b923a71``), both passed:
+
+.. code-block:: text
+
+   seed 2  PASS  drc  3 of 3 items passed, 1881 s; 187190 markers in 14 rules not judged
+   seed 3  PASS  drc  3 of 3 items passed, 1835 s; 185395 markers in 15 rules not judged
+
+The three draws may overlap, and how many of the 952 windows they cover
+together was not counted, so the deck has not been run on the whole die.
