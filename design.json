@@ -57,7 +57,8 @@
       "+test=apb_reset",
       "+test=commit_straddle",
       "+test=workload",
-      "+test=trailer_hold"
+      "+test=trailer_hold",
+      "+test=snapshot_reset"
     ]
   },
   "spec": "doc/specification.rst",

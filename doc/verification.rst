@@ -41,10 +41,20 @@ following reasoning goes, so no test was added for them:
      - Its source loads only at a start, and starts come at least two cycles
        apart, so the register holds the same value at its only use.
 
-One weakness is allowed by the interface as written and has no test: a
-``SNAPSHOT`` write that a short core reset (16 to 24 cycles) overtakes ends
-with ``apb_pslverr``, but the core can still take the request once it leaves
-reset and set ``SNAPSHOT_VALID``.
+The run ``snapshot_reset`` needs no case folder. It writes ``SNAPSHOT`` and
+pulls ``core_rst_n`` low for 16 cycles, the shortest reset allowed, 0 to 79
+core cycles after the write's setup edge, with that edge at four places in the
+frame. The delays cover the request's way to the core, the wait for a frame
+boundary and the answer's way back. After each reset the run waits for
+``CORE_READY`` and expects ``SNAPSHOT_VALID`` to read 0. The write may end with
+``apb_pslverr`` only after the pin has fallen, and it may still complete
+without an error shortly after the fall, because the core can answer just
+before its logic enters reset. A last snapshot must then set
+``SNAPSHOT_VALID`` and give a ``CYCLES`` value counted from the last reset. You
+find one line for each reset in the log, and the last line lists the delays at
+which ``SNAPSHOT_VALID`` read 1. On the present RTL the run fails for delays
+from 0 up to 25 to 36 cycles, depending on the place in the frame, because the
+core takes a request that is still crossing when it leaves reset.
 
 Scan shift
 ----------

@@ -17,6 +17,7 @@ runs=(
   "+test=commit_straddle"
   "+test=workload"
   "+test=trailer_hold"
+  "+test=snapshot_reset"
 )
 period_ns=0.909
 build=build/bench

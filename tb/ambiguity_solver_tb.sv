@@ -40,9 +40,28 @@ module ambiguity_solver_tb;
   // 11 core cycles apart, so 36 leaves room on both sides.
   localparam int SNAPSHOT_LEAD = 36;
 
+  // snapshot_reset sweep
+  // The last 8 writes at each place in the frame must complete before the
+  // reset falls, which shows that the delays reach past the whole round trip.
+  localparam int SHORTEST_CORE_RESET = 16;
+  localparam int SWEEP_POSITIONS = 4;
+  localparam int SWEEP_DELAYS = 80;
+  localparam int SWEEP_TAIL = 8;
+  localparam int APB_CORE_CYCLES = 11;
+  localparam int READY_SETTLE_EDGES = 4;
+  localparam int STATUS_POLL_LIMIT = 64;
+  localparam int VALID_SETTLE_CYCLES = 64;
+  localparam logic [31:0] SWEEP_MIN_HITS = 32'h5;
+
   // registers
   localparam logic [11:0] CONTROL = 12'h004;
   localparam logic [31:0] SNAPSHOT = 32'h2;
+  localparam logic [31:0] COMMIT = 32'h1;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] MIN_HITS = 12'h010;
+  localparam logic [31:0] COMMIT_BUSY = 32'h1;
+  localparam logic [31:0] CORE_READY = 32'h2;
+  localparam logic [31:0] SNAPSHOT_VALID = 32'h4;
   localparam logic [11:0] CYCLES = 12'h100;
   localparam logic [11:0] ENGINE_BASE = 12'h200;
   localparam int DECISIONS_INDEX = 6;
@@ -194,6 +213,8 @@ module ambiguity_solver_tb;
   bit overtake_done = 1'b0;
   int overtake_delay = 0;
   int overtake_length = 0;
+  longint overtake_setup_age = 0;
+  realtime core_fall_ns = 0.0;
 
   // ingress phase model
   phase_t phase = PHASE_RESYNC;
@@ -216,6 +237,9 @@ module ambiguity_solver_tb;
   bit hold_mode = 1'b0;
   longint hold_release_cycle = NO_RELEASE;
   longint last_track_cycle = -1;
+
+  // snapshot_reset
+  bit snapshot_mode = 1'b0;
 
   // totals
   longint cycle_count = 0;
@@ -286,6 +310,7 @@ module ambiguity_solver_tb;
     core_low_ps = $rtoi(core_period_ns * 1000.0 + 0.5) - core_high_ps;
     gaps_on = test_name == "backpressure";
     hold_mode = test_name == "trailer_hold";
+    snapshot_mode = test_name == "snapshot_reset";
     if (test_name == "backpressure") begin
       stall_chance_per_64 = 1;
       stall_length_max = 128;
@@ -399,6 +424,7 @@ module ambiguity_solver_tb;
     forever begin
       wait (overtake_armed);
       do @(posedge apb_pclk); while (!(apb_psel && !apb_penable));
+      overtake_setup_age = cycle_count - release_cycle;
       repeat (overtake_delay) @(posedge core_clk);
       core_reset(overtake_length);
       overtake_armed = 1'b0;
@@ -409,13 +435,14 @@ module ambiguity_solver_tb;
   // Main sequence
   initial begin : main
     read_settings();
-    load_case();
+    if (!snapshot_mode) load_case();
     settings_read = 1'b1;
     wait (started && apb_presetn);
     $display("%s resets released", stamp());
     @(posedge core_clk);
     drivers_on = 1'b1;
-    run_program();
+    if (snapshot_mode) snapshot_reset_run();
+    else run_program();
   end
 
   // Count reset edges and check R7
@@ -883,6 +910,197 @@ module ambiguity_solver_tb;
     wait (overtake_done);
   endtask
 
+  // Poll STATUS until the masked bits read as expected
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, output logic [31:0] value,
+                             output int reads);
+    reads = 0;
+    do begin
+      if (reads >= STATUS_POLL_LIMIT)
+        fail($sformatf("STATUS still 0x%08h after %0d reads, waiting for 0x%08h under mask 0x%08h", value, reads,
+                       expected, mask));
+      apb_fetch(STATUS, value);
+      reads++;
+    end while ((value & mask) !== expected);
+  endtask
+
+  // Start the next access so that its setup edge lands at a given cycle of the frame
+  task automatic aim_setup(int position);
+    int edges;
+    edges = 0;
+
+    // Aim one APB edge ahead, since the setup edge is the next one
+    do begin
+      @(posedge apb_pclk);
+      progress_cycle = cycle_count;
+      edges++;
+      if (edges > 4 * FRAME_CYCLES) fail($sformatf("no APB edge lands at frame cycle %0d", position));
+    end while ((cycle_count - release_cycle + APB_CORE_CYCLES) % FRAME_CYCLES != position);
+    #(APB_DRIVE_NS);
+    apb_aligned = 1'b1;
+  endtask
+
+  // Add delays to a list of ranges such as "0-7 9 12-30"
+  function automatic string add_to_ranges(string ranges, int first, int last);
+    string range;
+    range = first == last ? $sformatf("%0d", first) : $sformatf("%0d-%0d", first, last);
+    if (ranges == "") return range;
+    return {ranges, " ", range};
+  endfunction
+
+  // Overtake one SNAPSHOT write with the shortest core reset and read STATUS after it
+  task automatic snapshot_reset_phase(input int position, input int delay, output bit valid_seen,
+                                      output bit before_fall, inout int failures);
+    logic [31:0] read_data;
+    logic error;
+    logic [31:0] status_ready;
+    logic [31:0] status_later;
+    realtime finished_ns;
+    int reads;
+    int frame;
+    string response;
+    string outcome;
+    string verdict;
+
+    // Write SNAPSHOT with the reset armed
+    wait_status(CORE_READY, CORE_READY, status_ready, reads);
+    aim_setup(position);
+    overtake_delay = delay;
+    overtake_length = SHORTEST_CORE_RESET;
+    overtake_done = 1'b0;
+    overtake_armed = 1'b1;
+    apb_access(1'b1, CONTROL, SNAPSHOT, read_data, error);
+    finished_ns = $realtime - APB_DRIVE_NS;
+    wait (overtake_done);
+    frame = int'(overtake_setup_age % FRAME_CYCLES);
+
+    // Judge the write's outcome
+    // An OKAY after the fall is accepted, because the core may have answered
+    // before its logic entered reset while the answer was still crossing. A
+    // request taken after the reset shows up in SNAPSHOT_VALID below.
+    before_fall = finished_ns < core_fall_ns;
+    response = "OKAY";
+    if (error === 1'b1) response = "SLVERR";
+    if ($isunknown(error)) begin
+      outcome = "with unknown apb_pslverr";
+      failures++;
+    end else if (before_fall) begin
+      outcome = $sformatf("%s %0.1f ns before the fall", response, core_fall_ns - finished_ns);
+      if (error) begin
+        outcome = {outcome, " while the core was ready"};
+        failures++;
+      end
+    end else begin
+      outcome = $sformatf("%s %0.1f ns after the fall", response, finished_ns - core_fall_ns);
+      if (error && read_data !== 32'h0) begin
+        outcome = {outcome, $sformatf(" with read data 0x%08h", read_data)};
+        failures++;
+      end
+    end
+
+    // Wait for CORE_READY to come back
+    // Polling starts a few APB edges after the pin rises, because CORE_READY
+    // crosses into the APB domain through flops and would otherwise still
+    // read 1 from before the reset.
+    repeat (READY_SETTLE_EDGES) @(posedge apb_pclk);
+    wait_status(CORE_READY, CORE_READY, status_ready, reads);
+    repeat (VALID_SETTLE_CYCLES) @(posedge core_clk);
+    apb_fetch(STATUS, status_later);
+
+    // Expect no snapshot since the reset
+    valid_seen = (status_ready & SNAPSHOT_VALID) != 0 || (status_later & SNAPSHOT_VALID) != 0;
+    verdict = "";
+    if (valid_seen) begin
+      verdict = ", SNAPSHOT_VALID set after the reset";
+      failures++;
+    end
+    $display("%s snapshot_reset: position %0d delay %0d (setup at frame cycle %0d): write %s, %s%s", stamp(),
+             position, delay, frame, outcome,
+             $sformatf("STATUS 0x%08h after %0d reads, 0x%08h later", status_ready, reads, status_later), verdict);
+  endtask
+
+  // Sweep a short core reset across the SNAPSHOT round trip
+  task automatic snapshot_reset_run();
+    logic [31:0] value;
+    int reads;
+    int failures;
+    int valid_phases;
+    int phases;
+    int position;
+    int first_bad;
+    int tail_before_fall;
+    bit valid_seen;
+    bit before_fall;
+    string ranges;
+    string summary;
+    start_event();
+    failures = 0;
+    valid_phases = 0;
+    phases = 0;
+    summary = "";
+
+    // Commit a configuration
+    $display("%s snapshot_reset: commit MIN_HITS %0d", stamp(), SWEEP_MIN_HITS);
+    wait_status(COMMIT_BUSY | CORE_READY, CORE_READY, value, reads);
+    apb_write(MIN_HITS, SWEEP_MIN_HITS, 1'b0);
+    apb_write(CONTROL, COMMIT, 1'b0);
+    wait_status(COMMIT_BUSY | CORE_READY, CORE_READY, value, reads);
+
+    // Sweep the delay at each frame position
+    for (int p = 0; p < SWEEP_POSITIONS; p++) begin
+      position = p * FRAME_CYCLES / SWEEP_POSITIONS;
+      ranges = "";
+      first_bad = -1;
+      tail_before_fall = 0;
+      $display("%s snapshot_reset: setup at frame cycle %0d, core reset of %0d cycles from 0 to %0d cycles after it",
+               stamp(), position, SHORTEST_CORE_RESET, SWEEP_DELAYS - 1);
+      for (int d = 0; d < SWEEP_DELAYS; d++) begin
+        snapshot_reset_phase(position, d, valid_seen, before_fall, failures);
+        phases++;
+        if (valid_seen) begin
+          valid_phases++;
+          if (first_bad < 0) first_bad = d;
+        end else if (first_bad >= 0) begin
+          ranges = add_to_ranges(ranges, first_bad, d - 1);
+          first_bad = -1;
+        end
+        if (d >= SWEEP_DELAYS - SWEEP_TAIL && before_fall) tail_before_fall++;
+      end
+      if (first_bad >= 0) ranges = add_to_ranges(ranges, first_bad, SWEEP_DELAYS - 1);
+
+      // Check that the sweep reached past the round trip
+      if (tail_before_fall != SWEEP_TAIL)
+        fail($sformatf("snapshot_reset: at position %0d only %0d of the last %0d writes ended before the reset",
+                       position, tail_before_fall, SWEEP_TAIL));
+      if (ranges == "") begin
+        $display("%s snapshot_reset: position %0d clean", stamp(), position);
+      end else begin
+        $display("%s snapshot_reset: position %0d, SNAPSHOT_VALID set after the reset at delays %s", stamp(), position,
+                 ranges);
+        if (summary != "") summary = {summary, ", "};
+        summary = {summary, $sformatf("position %0d delays %s", position, ranges)};
+      end
+    end
+
+    // Take a fresh snapshot after the last reset
+    $display("%s snapshot_reset: fresh snapshot after the sweep", stamp());
+    wait_status(CORE_READY, CORE_READY, value, reads);
+    take_snapshot();
+    apb_fetch(STATUS, value);
+    $display("%s snapshot_reset: CYCLES %0d since the last core reset, STATUS 0x%08h", stamp(), last_snapshot_cycles,
+             value);
+    if ((value & (SNAPSHOT_VALID | CORE_READY)) !== (SNAPSHOT_VALID | CORE_READY)) begin
+      $display("%s snapshot_reset: STATUS lacks SNAPSHOT_VALID or CORE_READY after a fresh snapshot", stamp());
+      failures++;
+    end
+
+    $display("%s snapshot_reset: %0d phases, %0d with SNAPSHOT_VALID set after the reset, %0d failures", stamp(),
+             phases, valid_phases, failures);
+    if (failures != 0)
+      fail($sformatf("snapshot_reset: %0d failures, SNAPSHOT_VALID set after the reset in %0d of %0d phases (%s)",
+                     failures, valid_phases, phases, summary));
+    finish_run();
+  endtask
+
   // Compare a snapshot with a counter group
   task automatic snapshot_compare(int group);
     int base;
@@ -1009,6 +1227,7 @@ module ambiguity_solver_tb;
     phase_ns = (core_high_ps + core_low_ps) * (0.05 + 0.9 * real'(reset_random[15:0]) / 65536.0) / 1000.0;
     #(phase_ns);
     core_rst_n = 1'b0;
+    core_fall_ns = $realtime;
     repeat (cycles) @(posedge core_clk);
     #(phase_ns);
     core_rst_n = 1'b1;
