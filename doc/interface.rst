@@ -258,7 +258,11 @@ reset arrived is abandoned.
 Access to core-side state while the core is in reset. A ``SNAPSHOT`` write or a
 counter read while the core is in reset or waiting for its configuration
 completes at once with ``apb_pslverr`` and zero read data. So does a
-``SNAPSHOT`` that is still waiting when a core reset arrives.
+``SNAPSHOT`` that is still waiting when a core reset arrives, and no snapshot
+is taken for it, even when a short core reset ends before its request has
+been withdrawn. After a core reset the core takes a ``SNAPSHOT`` request only
+once it has seen the request line low, so ``SNAPSHOT_VALID`` stays 0 until
+the core has taken a ``SNAPSHOT`` written after the reset.
 
 APB registers
 -------------

@@ -52,9 +52,11 @@ without an error shortly after the fall, because the core can answer just
 before its logic enters reset. A last snapshot must then set
 ``SNAPSHOT_VALID`` and give a ``CYCLES`` value counted from the last reset. You
 find one line for each reset in the log, and the last line lists the delays at
-which ``SNAPSHOT_VALID`` read 1. On the present RTL the run fails for delays
-from 0 up to 25 to 36 cycles, depending on the place in the frame, because the
-core takes a request that is still crossing when it leaves reset.
+which ``SNAPSHOT_VALID`` read 1. On the RTL frozen before this run, it failed
+in 122 of 320 phases, for delays from 0 up to 25 to 36 cycles depending on the
+place in the frame, because the core took a request that was still crossing
+when it left reset. The core now takes a request only once it has seen it low
+after its reset.
 
 Scan shift
 ----------

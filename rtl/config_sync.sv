@@ -168,14 +168,21 @@ module config_sync
   end
 
   // Copy every counter at the next frame boundary
+  // Take a request only once it has been seen low after a core reset. A
+  // request raised before a short core reset can still be high when the core
+  // leaves it, and the APB side has already ended that write with an error.
+  logic snapshot_armed;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
+      snapshot_armed <= 1'b0;
       snapshot_answer_core <= 1'b0;
       snapshot_taken <= 1'b0;
       snapshot <= '0;
     end else if (!snapshot_seen) begin
+      snapshot_armed <= 1'b1;
       snapshot_answer_core <= 1'b0;
-    end else if (!snapshot_answer_core && frame_phase == 4'd0) begin
+    end else if (snapshot_armed && !snapshot_answer_core && frame_phase == 4'd0) begin
       snapshot <= counters;
       snapshot_answer_core <= 1'b1;
       snapshot_taken <= 1'b1;
