@@ -75,6 +75,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# Outline fixed at RTL freeze: 332.046 x 277.02 um, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 91984
+
 # Sustained workload figures
 [[goal]]
 figure = "bench_decisions_per_kcycle"
