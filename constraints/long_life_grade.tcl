@@ -1,7 +1,10 @@
 # Long-life grade
 
 # Derate cells by 5% of variation and 4% of ageing
-set_timing_derate -late -cell_delay 1.09
+# Late, the two compound (1.05 x 1.04 = 1.092). Early, their sum (0.91) is
+# stricter than their product (0.95 x 0.96 = 0.912), so each side takes the
+# stricter reading.
+set_timing_derate -late -cell_delay 1.092
 set_timing_derate -early -cell_delay 0.91
 
 # Derate nets by 5% of variation
@@ -9,8 +12,9 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -net_delay 0.95
 
 # The SRAM views exist only at the typical corner, so their delays take 5% more
-# on each side to cover the slow and fast corners.
-set_timing_derate -late -cell_delay 1.14 [get_lib_cells */fakeram*]
+# on each side to cover the slow and fast corners (1.10 x 1.04 = 1.144 late,
+# 0.86 early).
+set_timing_derate -late -cell_delay 1.144 [get_lib_cells */fakeram*]
 set_timing_derate -early -cell_delay 0.86 [get_lib_cells */fakeram*]
 
 # Limit transitions on data and clock nets

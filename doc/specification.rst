@@ -420,9 +420,40 @@ Timing budgets
 --------------
 
 Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
-and fast corners. The long-life grade adds 4% to the 5% on-chip variation, so
-cell delays are derated by 1.09 late and 0.91 early, net delays by 1.05 and
-0.95, and the SRAMs, which have only a typical view, by 1.14 and 0.86.
+and fast corners. The long-life grade adds 4% of ageing on every cell delay to
+the 5% on-chip variation. Each side takes the stricter of the two readings, the
+product of the factors or their sum:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Derate
+     - Product
+     - Sum
+     - Applied
+   * - Cells, late
+     - 1.05 × 1.04 = 1.092
+     - 1.09
+     - 1.092
+   * - Cells, early
+     - 0.95 × 0.96 = 0.912
+     - 0.91
+     - 0.91
+   * - SRAMs, late (10% for a typical-only view)
+     - 1.10 × 1.04 = 1.144
+     - 1.14
+     - 1.144
+   * - SRAMs, early
+     - 0.90 × 0.96 = 0.864
+     - 0.86
+     - 0.86
+   * - Nets, late and early
+     - 1.05, 0.95
+     - 1.05, 0.95
+     - 1.05, 0.95
+
+The grade's ageing applies to cell delays alone, so nets keep the 5%.
 
 .. list-table::
    :header-rows: 1
@@ -434,10 +465,10 @@ cell delays are derated by 1.09 late and 0.91 early, net delays by 1.05 and
      - 909 − 25 ps uncertainty − about 30 ps setup leaves about 850 ps, or
        about 780 ps of underated logic, wire and clock-to-output.
    * - SRAM read to its capture flop
-     - 218 ps clock-to-output × 1.14 = 249 ps, so the read data goes straight
+     - 218 ps clock-to-output × 1.144 = 249 ps, so the read data goes straight
        into a flop with no logic on the way.
    * - Into an SRAM
-     - 50 ps setup × 1.14. Every SRAM input comes from a flop or one level of
+     - 50 ps setup × 1.144. Every SRAM input comes from a flop or one level of
        selection after it. Hold needs 50 ps at every corner, which hold repair
        meets with delay cells at the macro pins.
    * - ``cand_*``, ``hit_*`` in and out
