@@ -65,7 +65,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2

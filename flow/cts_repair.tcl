@@ -33,7 +33,14 @@ proc net_arrival {net} {
 }
 
 # Time the built tree with the placement's wires
+# Source the constraints again once the wires are estimated. The port budgets
+# count from the register nearest the mean clock arrival, and that register is
+# chosen when the constraints are read, so a choice made without wires sets
+# every port budget off by the gap between its arrival and the mean.
 set ::clock_tree_built 1
+source $::env(PNR_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 source $::env(PNR_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

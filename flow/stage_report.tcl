@@ -13,6 +13,11 @@ if {[file exists $spef]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+
+  # Choose the port budgets' reference register again on the extracted wires
+  set ::clock_tree_built 1
+  source $::env(PNR_SDC_FILE)
+  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }

@@ -13,15 +13,18 @@ foreach library $::env(VIEWS_LIBRARIES) {
 # Read the routed layout
 read_db $::env(VIEWS_ODB)
 
+# Read the extracted wires
+# Read them ahead of the constraints, which choose the port budgets' reference
+# register by its clock arrival as they are read. Without the wires that choice
+# fell on a register 110 ps early, and an output missed setup by 5.8 ps.
+read_spef $::env(VIEWS_SPEF)
+
 # Read the functional constraints, timed on the built tree
 # The constraints carry no driving cell, which the timing view would count
 # into every arc of the inputs.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-
-# Read the extracted wires
-read_spef $::env(VIEWS_SPEF)
 
 # Report the corner's slack as a cross-check of the view
 report_worst_slack -max
