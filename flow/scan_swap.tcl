@@ -61,19 +61,35 @@ puts "Scan swap: done, $inverters inverters added"
 # Synthesis ties the test pin of the gates that it infers to 0, which would
 # stop the flops behind them while the chains shift.
 set opened 0
+set removed 0
+set tie_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set test_pin [$inst findITerm SE]
-  if {[$test_pin getNet] eq $scan_en} {
+  set tie_net [$test_pin getNet]
+  if {$tie_net eq $scan_en} {
     continue
   }
   $test_pin disconnect
   $test_pin connect $scan_en
   incr opened
+
+  if {$tie_net ne "NULL"} {
+    lappend tie_nets $tie_net
+  }
 }
-puts "Scan swap: $opened clock gates opened by scan_en"
+
+# Remove the tie cells that fed those pins alone
+foreach tie_net [lsort -unique $tie_nets] {
+  if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+    incr removed
+  }
+}
+puts "Scan swap: $opened clock gates opened by scan_en, $removed tie cells removed"
 
 # Read the constraints again, because the exceptions on the crossings named
 # pins of flops that the swap has just replaced, and were dropped with them.
