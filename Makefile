@@ -203,6 +203,25 @@ own-checks: final
 	@echo "own-checks: every own check of the final layout"
 	$(MAKE) --no-print-directory -k check-vt-mix check-clock-layers check-clock-skew check-power-ratio
 
+# Cells, registers and area of each unit, from the synthesized and the final
+# netlist, against the plan. Tables and CSV files in build/size-by-unit/.
+.PHONY: size-by-unit size-by-unit-synth
+
+SIZE_DIR := build/size-by-unit
+
+size-by-unit-synth: synth-netlist
+	@echo "size-by-unit: $(SYNTH_NETLIST), table in $(SIZE_DIR)/synth.txt"
+	@mkdir -p $(SIZE_DIR)
+	@python3 scripts/size_by_unit.py $(SYNTH_NETLIST) --csv $(SIZE_DIR)/synth.csv > $(SIZE_DIR)/synth.txt \
+	  || { cat $(SIZE_DIR)/synth.txt; exit 1; }
+	@sed -n '/^Against the plan/,$$p' $(SIZE_DIR)/synth.txt
+
+size-by-unit: size-by-unit-synth final
+	@echo "size-by-unit: $(FINAL_NETLIST), table in $(SIZE_DIR)/final.txt"
+	@python3 scripts/size_by_unit.py $(FINAL_NETLIST) --def $(PNR_DIR)/final.def \
+	  --csv $(SIZE_DIR)/final.csv > $(SIZE_DIR)/final.txt || { cat $(SIZE_DIR)/final.txt; exit 1; }
+	@sed -n '/^Against the plan/,$$p' $(SIZE_DIR)/final.txt
+
 # Hand-off views of the final layout, the router's sessions in tools/views.mk
 .PHONY: views
 
