@@ -19,7 +19,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all model cases bench synth equivalence floorplan place cts route final early early-placed check-layout check-flow ci signoff clean FORCE
+.PHONY: all model cases bench synth equivalence floorplan place cts route final early early-placed check-layout check-flow ci ci-layout signoff clean FORCE
 
 all: bench equivalence early final
 
@@ -118,11 +118,21 @@ check-flow: final
 	  --route-log $(PNR_DIR)/logs/asap7/ambiguity_solver/base/5_2_route.log --pending signoff/pending
 
 # Checks of every landing
+# The bench checks and the layout share no files, so the bench checks run in
+# the background and their log is shown once the layout's checks are done.
 ci:
 	@echo "ci: reference model"
 	$(MAKE) --no-print-directory model
-	@echo "ci: design, bench, coverage and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
+	@echo "ci: design, bench, coverage and mutants in the background, log in build/ci-bench.log"
+	@mkdir -p build
+	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \
+	  > build/ci-bench.log 2>&1 & bench=$$!; \
+	  $(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	  echo "ci: waiting for the bench checks"; wait $$bench; status=$$?; \
+	  cat build/ci-bench.log; echo "ci: bench checks exit $$status, layout checks exit $$layout"; \
+	  test $$status -eq 0 && test $$layout -eq 0
+
+ci-layout:
 	@echo "ci: synthesis and its equivalence with the RTL"
 	$(MAKE) --no-print-directory synth equivalence
 	@echo "ci: layout at full size through detailed routing to the final database"
