@@ -19,7 +19,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all model cases bench synth equivalence floorplan place cts route final early early-placed check-layout check-flow ci ci-layout signoff clean FORCE
+.PHONY: all model cases bench synth equivalence floorplan place cts route final early early-placed placement-units check-layout check-flow ci ci-layout signoff clean FORCE
 
 all: bench equivalence early final
 
@@ -116,6 +116,14 @@ check-flow: final
 	@echo "check-flow: final layout against signoff/pending"
 	python3 scripts/check_flow.py --report $(PNR_DIR)/6_final_report.log \
 	  --route-log $(PNR_DIR)/logs/asap7/ambiguity_solver/base/5_2_route.log --pending signoff/pending
+
+# What each unit of the placed layout holds and where, in a table and a picture
+placement-units: place
+	@echo "placement-units: units of $(PNR_DIR)/3_place.def"
+	python3 scripts/placement_by_unit.py $(PNR_DIR)/3_place.def --json $(PNR_DIR)/3_place_units.json \
+	  > $(PNR_DIR)/3_place_units.txt
+	cat $(PNR_DIR)/3_place_units.txt
+	python3 scripts/unit_picture.py $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place_units.png
 
 # Checks of every landing
 # The bench checks and the layout share no files, so the bench checks run in

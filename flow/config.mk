@@ -54,6 +54,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
+# Hold the track output registers in a strip along the south edge, by their pins
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/output_region.tcl
+export OUTPUT_REGION_PORTS = trk_*
+export OUTPUT_REGION_DEPTH = 5.4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.66

@@ -30,6 +30,12 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -fields {slew cap fanout}
 
+# Report the worst paths from the input ports and to the output ports
+report_checks -path_delay max -corner slow -from [all_inputs -no_clocks] -group_path_count 3 -format end
+report_checks -path_delay max -corner slow -to [all_outputs] -group_path_count 3 -format end
+report_checks -path_delay max -corner slow -from [all_inputs -no_clocks] -fields {slew cap fanout}
+report_checks -path_delay max -corner slow -to [all_outputs] -fields {slew cap fanout}
+
 # Report area and electrical limits
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators

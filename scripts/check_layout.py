@@ -343,6 +343,38 @@ def check_scan(checker, config, design, masters):
     checker.verdict('scan_en buffer tree', fanout <= SCAN_EN_FANOUT, 'port drives %d loads, at most %d' % (fanout, SCAN_EN_FANOUT))
 
 
+def check_output_region(checker, config, design, masters):
+    print('check_layout: output registers')
+    netlist = Netlist(design, masters)
+    core = [float(value) for value in config['CORE_AREA'].split()]
+    depth = float(config['OUTPUT_REGION_DEPTH'])
+    pattern = config['OUTPUT_REGION_PORTS']
+    outside = []
+    farthest = (0.0, None)
+    for port, (net, layer, location) in design['pins'].items():
+        if not fnmatch.fnmatch(port, pattern) or design['directions'].get(port) != 'OUTPUT':
+            continue
+
+        # Walk back from the pin through buffers and inverters to the register
+        driver = netlist.driver.get(net)
+        for _ in range(32):
+            if driver is None or netlist.master(driver[0]).startswith('SDF'):
+                break
+            inputs = [pin for pin, direction in masters[netlist.master(driver[0])][3].items() if direction == 'INPUT']
+            driver = netlist.driver.get(netlist.pin_net.get((driver[0], inputs[0])))
+        if driver is None:
+            outside.append('%s has no register' % port)
+            continue
+        x, y, _ = design['components'][driver[0]][1]
+        if y > core[1] + depth:
+            outside.append('%s at y %.1f' % (driver[0].replace('\\', ''), y))
+        distance = abs(x - location[0]) + abs(y - location[1])
+        farthest = max(farthest, (distance, port))
+    checker.verdict('output registers by pins', not outside,
+                    'registers behind %s within %.2f um of the south edge, farthest %.1f um from its pin (%s)' % (
+                        pattern, depth, farthest[0], farthest[1]) + ('; ' + ', '.join(outside[:3]) if outside else ''))
+
+
 def check_layers(checker, config, design):
     print('check_layout: routing layers')
     checker.verdict('MAX_ROUTING_LAYER', config.get('MAX_ROUTING_LAYER') == 'M7', 'config gives %s' % config.get('MAX_ROUTING_LAYER'))
@@ -368,6 +400,7 @@ def main():
     check_macros(checker, config, placed, masters)
     check_pins(checker, placed)
     check_scan(checker, config, placed, masters)
+    check_output_region(checker, config, placed, masters)
     check_layers(checker, config, placed)
     print('check_layout: %d misses' % checker.misses)
     return 1 if checker.misses else 0
