@@ -212,6 +212,19 @@ def main():
         if derates == 0 or re.search(r"^\s*source\b.*long_life_grade", text, re.M):
             failures.append(f"the {mode} constraints do not carry the grade written in")
 
+        # Check that the constraints are plain SDC with plain port delays
+        commands = [line for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+        tcl = [line for line in commands if re.search(r"\$|^\s*(source|set|proc|for|foreach|if)\b|/opt/|at_mean_arrival|-reference_pin", line)]
+        delays = [line for line in commands if re.match(r"set_(input|output)_delay\s", line)]
+        plain = [line for line in delays if re.match(r"set_(input|output)_delay -clock \w+ -(min|max) -?\d+\.\d+ \[get_ports ", line)]
+        say(f"{mode} constraints: {len(delays)} port delays, {len(plain)} of them plain numbers, {len(tcl)} lines that need Tcl")
+        for line in tcl[:3]:
+            failures.append(f"the {mode} constraints still need Tcl: {line.strip()[:80]}")
+        if not delays:
+            failures.append(f"the {mode} constraints set no port delay")
+        elif len(plain) != len(delays):
+            failures.append(f"the {mode} constraints have {len(delays) - len(plain)} port delays that are no plain number")
+
     # Read the netlist's ports
     try:
         ports = read_netlist_ports(paths[f"{TOP}.v"])
