@@ -283,6 +283,11 @@ $(VIEWS_DIR)/ambiguity_solver_%.sdc: constraints/%.sdc constraints/long_life_gra
 	python3 scripts/handoff_sdc.py $< --grade constraints/long_life_grade.tcl \
 	  --slow $(VIEWS_WORK)/slow.arrival --fast $(VIEWS_WORK)/fast.arrival --output $@
 
-views: $(VIEWS)
+# Time the hand-off files afresh in each mode and corner, the router's
+# sessions in tools/views.mk
+VIEWS_CHECKS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/check_$(mode)_slow.figures $(VIEWS_WORK)/check_$(mode)_fast.figures)
+
+views: $(VIEWS) $(VIEWS_CHECKS)
 	@echo "views: checking $(VIEWS_DIR)"
 	python3 scripts/check_views.py --views $(VIEWS_DIR)
+	python3 scripts/check_handoff_timing.py --work $(VIEWS_WORK)
