@@ -10,7 +10,8 @@ Hand-off views
 --------------
 
 ``make views`` gathers the views of the final layout in ``build/views/`` and
-checks them with ``scripts/check_views.py``. It never rebuilds the layout: it
+checks them with ``scripts/check_views.py`` and
+``scripts/check_handoff_timing.py``. It never rebuilds the layout: it
 copies the routed files out of ``build/pnr`` at once and makes the rest from
 those copies. None of these files is committed.
 
@@ -37,10 +38,10 @@ those copies. None of these files is committed.
        single set of rules, so this one file serves both corners.
    * - SDC, functional and scan shift
      - ``ambiguity_solver_func.sdc``, ``ambiguity_solver_shift.sdc``
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` with
-       ``constraints/long_life_grade.tcl`` written in, as synthesis writes it
-       for the router. Both still source ``/opt/signoff/sdc.tcl`` for the
-       port budgets.
+     - ``scripts/handoff_sdc.py``, from ``constraints/func.sdc`` and
+       ``constraints/shift.sdc`` with ``constraints/long_life_grade.tcl``
+       written in and every port delay written as a number. Both are plain
+       SDC, with propagated clocks, and read no other file.
    * - Liberty, slow and fast
      - ``ambiguity_solver_slow.lib``, ``ambiguity_solver_fast.lib``
      - The router's timing model of the functional mode, one session for each
@@ -92,6 +93,168 @@ kept the fast clock-to-output, but took the slow least periods, 892.2 and
 1,481.2 ps, and the check failed it. A fast view written from the SDC with the
 driving cells came out the same, byte for byte, as the one without, so in that
 run the driving cell cost nothing.
+
+Port delays in the SDC
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers.
+Each views session measures that mean for both clocks at its own corner, on the
+extracted wires and with the input drivers set, and writes it to
+``build/views/work/slow.arrival`` or ``fast.arrival``. The generator then
+writes each port delay of the constraints as a number against the clock's
+edge. It stops at any line of the constraints that it doesn't know, and it
+keeps the exceptions with the comments that give their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Delay
+     - Number in the hand-off SDC
+   * - Input, ``-max``
+     - The budget plus the slow corner's mean arrival
+   * - Input, ``-min``
+     - The fast corner's mean arrival
+   * - Output, ``-max``
+     - The budget less the slow corner's mean arrival
+   * - Output, ``-min``
+     - The fast corner's mean arrival, negated
+
+With propagated clocks the timer adds no tree latency to a port delay that
+names only a clock, so these numbers put the register outside at the mean
+arrival. The source constraints name a register near the mean as a reference
+pin instead, and then the timer takes that register's derated arrival. For an
+input both the router and OpenSTA take its late arrival for setup and its early
+one for hold. For an output the router takes the early arrival for setup and
+the late one for hold, and credits the tree that the launching register shares
+with the reference, while OpenSTA takes the late arrival for setup and the
+early one for hold, with no credit. On the trial layout below the reference's
+late arrival lies 50.1 ps past the mean at the slow corner on ``core_clk``, so
+the port checks of the two forms differ by that much. The plain numbers keep
+the budgets as written in any timer.
+
+Time setup at the slow corner and hold at the fast one. One file serves both
+corners, so at the other corner each number is off by the gap between the two
+means, which is 174.9 ps on ``core_clk`` and 88.0 ps on ``apb_pclk`` in the
+trial. There the inputs' hold at the slow corner and their setup at the fast
+corner look that much worse, and the outputs' setup at the fast corner and
+their hold at the slow corner that much better. Both modes take the same means,
+since neither ``scan_en`` nor ``test_mode`` selects a path of the clock
+network.
+
+Timing check of the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` then times the hand-off files afresh in the router, one session
+for each mode and corner, from the netlist, the SPEF, the SDC and the kit's
+Liberty and LEF files alone (``scripts/time_handoff.tcl``). It compares the
+functional mode with the views sessions, which time the source constraints,
+and fails when one of these checks fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Fails when
+   * - Paths between registers
+     - The worst setup or hold slack differs from the views session's by more
+       than 1 ps. These paths see no port delay, and the two sessions time
+       them in the same timer on the same wires, so only rounding parts them.
+       A lost derate or uncertainty, or a library or SPEF of another corner
+       or layout, moves them by far more.
+   * - Port paths, functional mode
+     - The worst path of any port and side differs by more than 1 ps from the
+       views session's after the shift that the means and the reference
+       register's arrivals give. A number from the wrong corner, with the
+       wrong sign or from the wrong budget moves its ports by 100 ps or more.
+   * - Open items
+     - A port or endpoint is left without a constraint that the views session
+       leaves constrained. The views sessions don't time the shift mode, so
+       there none may be left.
+   * - Messages
+     - A session prints an error or a warning, or stops early.
+
+The trial figures below come from ``make views`` on branch ``views-sdc``, on the
+layout in its build folder (``6_final.v`` of 22:51 UTC on 22 December 2026,
+MD5 ``42fea149``). They will be redone on the closed layout. Every port path of
+the functional mode came within 0.001 ps of the views session's after the
+shift, and the worst paths between registers matched exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Trial, worst slack in ps
+     - All paths
+     - Between registers
+     - From inputs
+     - To outputs
+     - Views session, all
+   * - Functional, slow, setup
+     - **15.8**
+     - 15.8
+     - 63.7
+     - 36.7
+     - 11.2
+   * - Functional, fast, hold
+     - **8.6**
+     - 8.6
+     - 35.5
+     - 34.2
+     - 8.6
+   * - Functional, slow, hold
+     - -73.3
+     - 20.0
+     - -73.3
+     - 179.3
+     - 20.0
+   * - Functional, fast, setup
+     - 25.2
+     - 392.0
+     - 25.2
+     - 361.0
+     - 169.3
+   * - Shift, slow, setup
+     - **5112.3**
+     - 8725.4
+     - 5112.3
+     - 6131.0
+     - not timed
+   * - Shift, fast, hold
+     - **-20.7**
+     - 8.6
+     - -20.7
+     - 34.2
+     - not timed
+   * - Shift, slow, hold
+     - -120.6
+     - 20.0
+     - -120.6
+     - 179.3
+     - not timed
+   * - Shift, fast, setup
+     - 5967.5
+     - 9363.7
+     - 5967.5
+     - 6647.9
+     - not timed
+
+The rows in bold are the checks that bind. The other rows carry the gap
+between the corners' means at the ports. The views session's worst setup at the
+slow corner, 11.2 ps, is the output ``trk_tdata[102]`` against the early
+arrival of the reference register, and the check reads that path at 36.7 ps
+against the mean. The shift mode's hold miss at the fast corner is the path
+from ``apb_presetn`` to the first flop of its synchronizer, which the shift
+constraints time against the tester.
+
+OpenSTA 3.1 reads both files without an error. In a trial in the functional
+mode its worst setup path between registers came within 0.3 ps of the router's
+at the slow corner and 2.6 ps at the fast one, where its delays through a few
+complex cells differ from the router's by up to 3.4 ps. In the shift mode it
+takes the output of every clock gate for a constant once ``scan_en`` is held
+at 1, and left 70,039 endpoints unconstrained. Time the shift mode in a timer
+that clocks the gates in test mode.
 
 Clocks
 ------
