@@ -157,9 +157,12 @@ check-layout: final
 	$(MAKE) --no-print-directory pnr-check
 	signoff run $(SIGNOFF_CONFIG) --only layout --out build/signoff-layout
 
+# Record the main figures in runs/signoff.csv, four checks at a time
+SIGNOFF_FLAGS ?= --record -j 4
+
 signoff: final
 	@echo "signoff: every check, log in build/signoff"
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff
 
 clean:
 	rm -rf build/make build/synth $(EQ_DIR) build/bench build/pnr build/signoff build/signoff-early build/signoff-layout build/views

@@ -3,8 +3,10 @@ Design review
 
 The architecture was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan added cases S1 to S6. Each row gives the failing case, its
-severity, the fix now in the specification, and the run or test that covers it.
+reading of the plan added cases S1 to S6, and a reading of the signed-off
+layout, its constraints and its records as a chip integrator reads them added
+C1 to C4. Each row gives the failing case, its severity, the fix now in the
+specification, and the run or test that covers it.
 A run named here is a bench run (``+test=NAME``) unless it says otherwise.
 
 .. list-table::
@@ -156,3 +158,42 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        reset sends the committed set.
      - ``reset_cands``, with working registers changed but not committed
        before the reset.
+   * - C1
+     - The slow hand-off view, on the router's own extraction, reads
+       −5.8 ps of setup on ``trk_tdata[117]`` where sign-off reads +10.2 ps,
+       so a chip team timing the four copies from the views sees the block
+       fail.
+     - serious
+     - The port budgets' reference register is chosen again once wires are
+       estimated or extracted, and the views read the SPEF ahead of the
+       constraints. Setup repair aims at +10 ps, because the router's
+       extraction reads 9% more wire capacitance than sign-off's.
+     - ``make views``, both sessions at or above zero (``runs/layout_6``).
+   * - C2
+     - The grade's 4% and the 5% of variation were added (1.09, 1.14 late),
+       which is slightly kind on the late side, where they compound.
+     - moderate
+     - The stricter reading on each side: 1.092 and 0.91 on cells, 1.144
+       and 0.86 on the typical-only SRAMs, derived in the specification.
+     - Sign-off ``slack`` in both modes with these derates (``runs/signoff_4``).
+   * - C3
+     - A ``SNAPSHOT`` write that a 16-cycle core reset overtakes ends with an
+       error, yet the core takes its request after the reset and sets
+       ``SNAPSHOT_VALID``.
+     - serious
+     - The core takes a request only once it has seen it low after its
+       reset.
+     - ``snapshot_reset``, 320 phases, on the RTL and both netlists, and in
+       the mutant runs.
+   * - C4
+     - The floorplan gives the south band to the egress and APB logic, yet
+       the egress FIFOs settle in the north half and the APB slave 140 um
+       from its pins, so the track outputs cross the die after their
+       registers.
+     - moderate
+     - The output registers are held in a strip by the ``trk_*`` pins. The
+       FIFOs and merge stay where the six engine buses meet, and the APB
+       slave beside the configuration crossing, with the figures in the
+       floorplan document, which now describes the placement that ships.
+     - ``make pnr-check`` (output registers by their pins), ``make
+       placement-units`` and ``runs/layout_6``.

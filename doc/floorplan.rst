@@ -80,14 +80,42 @@ wires that enter it.
      - SRAMs and engine logic
    * - South band
      - 1.08 to 54.00 um
-     - Track FIFOs, merge, output registers, APB slave at the west end
+     - Engine logic of the middle columns, and the output registers in a
+       5.4 um strip along the edge
 
-No region holds the logic to its band, so the placer puts it where its wires
-pull it. The ingress logic lands in the north band. The egress FIFOs settle
-beside it in the north half of the middle columns, and the APB slave around
-x 140 um, y 90 um, some 140 um east of its pins. Inclusive regions for the
-bands stop global placement, which counts their area as lost to the rest of
-the logic.
+The bands are not held to their units, so the placer puts the logic where its
+wires pull it. The engine channels are too narrow for the engine logic, which
+spills into the bands. In the layout that ships, engines 2 and 3 place about
+four fifths of their cells in the south band, where engine logic takes 81% of
+the cell area and repair buffers another 14%. The six egress FIFOs and
+the merge settle where the engine buses meet, in the north half of the middle
+columns near x 170 um, y 176 um, because six 144-bit words come in there and
+one 145-bit beat goes out. Placed beside the pins instead, they would draw all
+six buses across the die.
+
+Only the registers behind the ``trk_*`` output pins are held, together with
+their output inverters, the cells on their D pins and their clock gates. The
+hook ``flow/output_region.tcl`` puts them in a group held to a strip 5.4 um
+deep along the south edge before the first placement, so the scan stitch and
+the pin placer already find them there. The placer brings the skid registers
+along, so the merged beat is the only bus that crosses the die, with a whole
+cycle to do so, and each output leaves its register with at most 24 um of wire
+to its pin. Inclusive regions for whole bands stop global placement, which
+counts their area as lost to the rest of the logic.
+
+The APB slave is not held either. It settles beside the configuration
+crossing (``u_config_sync``), to which 1,119 nets join it against 82 APB pins,
+and both lie in the south-west of the die (the slave's flops near x 128 um,
+y 84 um, the crossing's near x 94 um, y 64 um). In an earlier layout both sat
+near y 200 um. A trial that held the APB slave beside its west pins dragged the
+crossing along, lengthened the placed wire by 5.8% and took 57 ps from the
+crossing's paths, while the APB ports keep about 3.6 ns of slack on the 10 ns
+clock either way. ``make placement-units`` gives each unit's cells and
+centroid, the south band's contents and the port wires, with a picture
+coloured by unit.
+
+.. image:: images/placement_units.png
+   :alt: The placed layout coloured by unit
 
 The stacks start on a multiple of 2.16 um, where the 0.27 um rows and the
 0.048 um M4 tracks meet, so the SRAM pins land on tracks.
@@ -113,7 +141,7 @@ above the SRAMs' M4 obstructions. No pin lies on the east edge.
    * - South
      - ``trk_*``
      - 147
-     - whole edge
+     - x 151 to 197 um, above the output registers
    * - West
      - ``apb_*``, ``apb_pclk``, ``apb_presetn``, ``core_rst_n``
      - 84
