@@ -18,8 +18,8 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(PNR_FLOW_SDC) TMPDIR=/tmp CTS_ARGS="$(PNR_CTS_ARGS)" \
   PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_hook.tcl)
 # Bound the tree's skew, which it would otherwise spend on timing
-PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 -max_slew 35 \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 PNR_DEF = $(PNR_MAKE) $(1).odb.def && cp $(PNR_RESULTS)/$(1).odb.def $(PNR_DIR)/$(1).def
 PNR_REPORT = $(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) \
   RUN_LOG_NAME_STEM=$(1)_report STAGE_ODB=$(1).odb STAGE_SDC=$(2).sdc \
