@@ -21,7 +21,7 @@ INTERNAL_TOLERANCE = 1.0
 # Every port path must move from the views session's reference register to the
 # plain numbers by the amount that the means and that register's arrivals
 # give. A number taken from the wrong corner, with the wrong sign or from the
-# wrong budget moves its ports by 100 ps or more.
+# wrong budget moves its ports by 50 ps or more.
 PORT_TOLERANCE = 1.0
 
 
@@ -86,11 +86,12 @@ def read_log(path):
 # Shift of a port path from the reference register to the plain numbers
 # The router takes the reference's late arrival for an input's setup and its
 # early one for the hold, as a launch clock, and the early arrival for an
-# output's setup and the late one for its hold, as a capture clock.
-def port_shift(direction, side, late, early, slow_mean, fast_mean):
+# output's setup and the late one for its hold, as a capture clock. The plain
+# numbers of a corner's file all count from that corner's mean.
+def port_shift(direction, side, late, early, mean):
     if direction == "input":
-        return late - slow_mean if side == "max" else fast_mean - early
-    return slow_mean - early if side == "max" else late - fast_mean
+        return late - mean if side == "max" else mean - early
+    return mean - early if side == "max" else late - mean
 
 
 def shown(value):
@@ -159,7 +160,7 @@ def main():
                 continue
             clock = clocks[0]
             _, late, early = view["reference"][clock]
-            shift = port_shift(direction, side, late, early, means["slow"][clock], means["fast"][clock])
+            shift = port_shift(direction, side, late, early, means[corner][clock])
             if (direction, side, name) not in ours or clock not in ours[direction, side, name]:
                 misses.append(f"{direction} {name} has no {side} path on {clock} in the check")
                 continue

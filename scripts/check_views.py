@@ -176,13 +176,22 @@ def main():
 
     # Check that every view is there and not empty
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.spef"]
-    names += [f"{TOP}_{mode}.sdc" for mode in MODES] + [f"{TOP}_{corner}.lib" for corner in CORNERS]
+    names += [f"{TOP}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+    names += [f"{TOP}_{corner}.lib" for corner in CORNERS]
     paths = {name: os.path.join(args.views, name) for name in names}
     for name, path in paths.items():
         size = os.path.getsize(path) if os.path.isfile(path) else 0
         say(f"{name}: {size} bytes")
         if size == 0:
             failures.append(f"{path} is missing or empty")
+
+    # Check for constraints that belong to no mode and corner
+    # A file left from before the constraints were split by corner times one
+    # corner's checks with the other corner's numbers.
+    strays = sorted(set(name for name in os.listdir(args.views) if name.endswith(".sdc")) - set(names))
+    for name in strays:
+        failures.append(f"{os.path.join(args.views, name)} is no view, delete it")
+
     if failures:
         for failure in failures:
             say(failure)
@@ -200,30 +209,32 @@ def main():
     if design != [TOP]:
         failures.append(f"the SPEF names design {design or 'none'}, not {TOP}")
 
-    # Check each mode's constraints for both clocks and the grade
+    # Check each mode's constraints of each corner for both clocks and the grade
     for mode in MODES:
-        with open(paths[f"{TOP}_{mode}.sdc"]) as sdc:
-            text = sdc.read()
-        clocks = re.findall(r"create_clock\s+-name\s+(\S+)", text)
-        derates = len(re.findall(r"^set_timing_derate", text, re.M))
-        say(f"{mode} constraints: clocks {' '.join(clocks)}, {derates} derates")
-        if sorted(clocks) != sorted(CLOCKS):
-            failures.append(f"the {mode} constraints create clocks {clocks}, not {list(CLOCKS)}")
-        if derates == 0 or re.search(r"^\s*source\b.*long_life_grade", text, re.M):
-            failures.append(f"the {mode} constraints do not carry the grade written in")
+        for corner in CORNERS:
+            label = f"{mode} {corner}"
+            with open(paths[f"{TOP}_{mode}_{corner}.sdc"]) as sdc:
+                text = sdc.read()
+            clocks = re.findall(r"create_clock\s+-name\s+(\S+)", text)
+            derates = len(re.findall(r"^set_timing_derate", text, re.M))
+            say(f"{label} constraints: clocks {' '.join(clocks)}, {derates} derates")
+            if sorted(clocks) != sorted(CLOCKS):
+                failures.append(f"the {label} constraints create clocks {clocks}, not {list(CLOCKS)}")
+            if derates == 0 or re.search(r"^\s*source\b.*long_life_grade", text, re.M):
+                failures.append(f"the {label} constraints do not carry the grade written in")
 
-        # Check that the constraints are plain SDC with plain port delays
-        commands = [line for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
-        tcl = [line for line in commands if re.search(r"\$|^\s*(source|set|proc|for|foreach|if)\b|/opt/|at_mean_arrival|-reference_pin", line)]
-        delays = [line for line in commands if re.match(r"set_(input|output)_delay\s", line)]
-        plain = [line for line in delays if re.match(r"set_(input|output)_delay -clock \w+ -(min|max) -?\d+\.\d+ \[get_ports ", line)]
-        say(f"{mode} constraints: {len(delays)} port delays, {len(plain)} of them plain numbers, {len(tcl)} lines that need Tcl")
-        for line in tcl[:3]:
-            failures.append(f"the {mode} constraints still need Tcl: {line.strip()[:80]}")
-        if not delays:
-            failures.append(f"the {mode} constraints set no port delay")
-        elif len(plain) != len(delays):
-            failures.append(f"the {mode} constraints have {len(delays) - len(plain)} port delays that are no plain number")
+            # Check that the constraints are plain SDC with plain port delays
+            commands = [line for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+            tcl = [line for line in commands if re.search(r"\$|^\s*(source|set|proc|for|foreach|if)\b|/opt/|at_mean_arrival|-reference_pin", line)]
+            delays = [line for line in commands if re.match(r"set_(input|output)_delay\s", line)]
+            plain = [line for line in delays if re.match(r"set_(input|output)_delay -clock \w+ -(min|max) -?\d+\.\d+ \[get_ports ", line)]
+            say(f"{label} constraints: {len(delays)} port delays, {len(plain)} of them plain numbers, {len(tcl)} lines that need Tcl")
+            for line in tcl[:3]:
+                failures.append(f"the {label} constraints still need Tcl: {line.strip()[:80]}")
+            if not delays:
+                failures.append(f"the {label} constraints set no port delay")
+            elif len(plain) != len(delays):
+                failures.append(f"the {label} constraints have {len(delays) - len(plain)} port delays that are no plain number")
 
     # Read the netlist's ports
     try:

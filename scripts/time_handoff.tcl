@@ -4,6 +4,14 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 puts "time_handoff: $mode mode, $corner corner"
 
+# Refuse constraints of another mode or corner
+# Each corner's file counts its port delays from that corner's mean clock
+# arrival, so at another corner it reads misses that aren't there.
+if {![string match "*_${mode}_${corner}.sdc" $::env(HANDOFF_SDC)]} {
+  puts "time_handoff: $::env(HANDOFF_SDC) is not the $mode constraints of the $corner corner"
+  exit 1
+}
+
 # Read the kit's abstracts and the libraries of the corner
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
