@@ -64,16 +64,16 @@ $(VIEWS_WORK)/kit.lefs: $(PNR_CONFIG)
 	@test -s $@
 
 # Time the hand-off netlist, wires and constraints in a fresh laypnr session,
-# one for each mode and corner
+# one for each mode and corner, on the constraints of that mode and corner
 $(VIEWS_WORK)/check_%.figures: $(VIEWS_DIR)/ambiguity_solver.v $(VIEWS_DIR)/ambiguity_solver.spef \
-  $(VIEWS_MODES:%=$(VIEWS_DIR)/ambiguity_solver_%.sdc) $(VIEWS_WORK)/kit.lefs \
+  $(VIEWS_DIR)/ambiguity_solver_%.sdc $(VIEWS_WORK)/kit.lefs \
   $(VIEWS_WORK)/slow.libraries $(VIEWS_WORK)/fast.libraries scripts/time_handoff.tcl scripts/timing_figures.tcl
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	echo "views: checking the $$mode constraints at the $$corner corner, log in $(VIEWS_WORK)/check_$*.log"; \
 	rm -f $@; \
 	HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LEFS="$$(cat $(VIEWS_WORK)/kit.lefs)" \
 	  HANDOFF_LIBRARIES="$$(cat $(VIEWS_WORK)/$$corner.libraries)" HANDOFF_NETLIST=$(VIEWS_DIR)/ambiguity_solver.v \
-	  HANDOFF_SDC=$(VIEWS_DIR)/ambiguity_solver_$$mode.sdc HANDOFF_SPEF=$(VIEWS_DIR)/ambiguity_solver.spef \
+	  HANDOFF_SDC=$(VIEWS_DIR)/ambiguity_solver_$*.sdc HANDOFF_SPEF=$(VIEWS_DIR)/ambiguity_solver.spef \
 	  HANDOFF_FIGURES=$@.new laypnr -exit -no_init -no_splash -threads 4 scripts/time_handoff.tcl \
 	  > $(VIEWS_WORK)/check_$*.log 2>&1; \
 	status=$$?; grep "^time_handoff" $(VIEWS_WORK)/check_$*.log; \
