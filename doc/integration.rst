@@ -36,12 +36,14 @@ those copies. None of these files is committed.
      - ``ambiguity_solver.spef``
      - A copy of ``6_final.spef``. The flow extracts once, with the kit's
        single set of rules, so this one file serves both corners.
-   * - SDC, functional and scan shift
-     - ``ambiguity_solver_func.sdc``, ``ambiguity_solver_shift.sdc``
-     - ``scripts/handoff_sdc.py``, from ``constraints/func.sdc`` and
-       ``constraints/shift.sdc`` with ``constraints/long_life_grade.tcl``
-       written in and every port delay written as a number. Both are plain
-       SDC, with propagated clocks, and read no other file.
+   * - SDC, functional and scan shift, slow and fast
+     - ``ambiguity_solver_func_slow.sdc``, ``ambiguity_solver_func_fast.sdc``,
+       ``ambiguity_solver_shift_slow.sdc``, ``ambiguity_solver_shift_fast.sdc``
+     - ``scripts/handoff_sdc.py``, one file for each mode and corner, from
+       ``constraints/func.sdc`` and ``constraints/shift.sdc`` with
+       ``constraints/long_life_grade.tcl`` written in and every port delay
+       written as a number from that corner's mean clock arrival. All four are
+       plain SDC, with propagated clocks, and read no other file.
    * - Liberty, slow and fast
      - ``ambiguity_solver_slow.lib``, ``ambiguity_solver_fast.lib``
      - The router's timing model of the functional mode, one session for each
@@ -101,24 +103,25 @@ The port budgets count from the mean clock arrival at the block's registers.
 Each views session measures that mean for both clocks at its own corner, on the
 extracted wires and with the input drivers set, and writes it to
 ``build/views/work/slow.arrival`` or ``fast.arrival``. The generator then
-writes each port delay of the constraints as a number against the clock's
-edge. It stops at any line of the constraints that it doesn't know, and it
-keeps the exceptions with the comments that give their reasons.
+writes each mode's constraints once for each corner, with every port delay as a
+number against the clock's edge from that corner's mean alone. It stops at any
+line of the constraints that it doesn't know and at the means of another
+corner, and it keeps the exceptions with the comments that give their reasons.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Delay
-     - Number in the hand-off SDC
+     - Number in the hand-off SDC of a corner
    * - Input, ``-max``
-     - The budget plus the slow corner's mean arrival
+     - The budget plus the corner's mean arrival
    * - Input, ``-min``
-     - The fast corner's mean arrival
+     - The corner's mean arrival
    * - Output, ``-max``
-     - The budget less the slow corner's mean arrival
+     - The budget less the corner's mean arrival
    * - Output, ``-min``
-     - The fast corner's mean arrival, negated
+     - The corner's mean arrival, negated
 
 With propagated clocks the timer adds no tree latency to a port delay that
 names only a clock, so these numbers put the register outside at the mean
@@ -128,28 +131,26 @@ input both the router and OpenSTA take its late arrival for setup and its early
 one for hold. For an output the router takes the early arrival for setup and
 the late one for hold, and credits the tree that the launching register shares
 with the reference, while OpenSTA takes the late arrival for setup and the
-early one for hold, with no credit. On the trial layout below the reference's
-late arrival lies 50.1 ps past the mean at the slow corner on ``core_clk``, so
-the port checks of the two forms differ by that much. The plain numbers keep
-the budgets as written in any timer.
+early one for hold, with no credit. On this layout the reference's late arrival
+lies 47.8 ps past the mean at the slow corner on ``core_clk``, so the port
+checks of the two forms differ by that much. The plain numbers keep the budgets
+as written in any timer.
 
-Time setup at the slow corner and hold at the fast one. One file serves both
-corners, so at the other corner each number is off by the gap between the two
-means, which is 174.9 ps on ``core_clk`` and 88.0 ps on ``apb_pclk`` in the
-trial. There the inputs' hold at the slow corner and their setup at the fast
-corner look that much worse, and the outputs' setup at the fast corner and
-their hold at the slow corner that much better. Both modes take the same means,
-since neither ``scan_en`` nor ``test_mode`` selects a path of the clock
-network.
+Time each corner with its own file, setup and hold alike. The means of the two
+corners lie 174.6 ps apart on ``core_clk`` and 54.1 ps on ``apb_pclk``, so a
+file timed at the other corner moves every port check by that much and shows
+misses that aren't there. Both modes take the same means, since neither
+``scan_en`` nor ``test_mode`` selects a path of the clock network.
 
 Timing check of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` then times the hand-off files afresh in the router, one session
-for each mode and corner, from the netlist, the SPEF, the SDC and the kit's
-Liberty and LEF files alone (``scripts/time_handoff.tcl``). It compares the
-functional mode with the views sessions, which time the source constraints,
-and fails when one of these checks fails.
+for each mode and corner, from the netlist, the SPEF, that mode's SDC of that
+corner and the kit's Liberty and LEF files alone
+(``scripts/time_handoff.tcl``). A session refuses the SDC of another mode or
+corner. The check compares the functional mode with the views sessions, which
+time the source constraints, and fails when one of these checks fails.
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +166,10 @@ and fails when one of these checks fails.
        or layout, moves them by far more.
    * - Port paths, functional mode
      - The worst path of any port and side differs by more than 1 ps from the
-       views session's after the shift that the means and the reference
-       register's arrivals give. A number from the wrong corner, with the
-       wrong sign or from the wrong budget moves its ports by 100 ps or more.
+       views session's after the shift that the corner's mean and the
+       reference register's arrivals give. A number from the wrong corner,
+       with the wrong sign or from the wrong budget moves its ports by 50 ps
+       or more.
    * - Open items
      - A port or endpoint is left without a constraint that the views session
        leaves constrained. The views sessions don't time the shift mode, so
@@ -175,86 +177,83 @@ and fails when one of these checks fails.
    * - Messages
      - A session prints an error or a warning, or stops early.
 
-The trial figures below come from ``make views`` on branch ``views-sdc``, on the
-layout in its build folder (``6_final.v`` of 22:51 UTC on 22 December 2026,
-MD5 ``42fea149``). They will be redone on the closed layout. Every port path of
-the functional mode came within 0.001 ps of the views session's after the
-shift, and the worst paths between registers matched exactly.
+The figures below come from ``make views`` on the layout of commit
+``a9e5cd7``, the closed layout in ``build/pnr``. Every port path of the
+functional mode came within 0.001 ps of the views session's after the shift,
+and the worst paths between registers matched exactly. No check misses in
+either mode at either corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 14 16 16 16 16
 
-   * - Trial, worst slack in ps
+   * - Worst slack in ps
      - All paths
      - Between registers
      - From inputs
      - To outputs
      - Views session, all
    * - Functional, slow, setup
-     - **15.8**
-     - 15.8
-     - 63.7
-     - 36.7
-     - 11.2
-   * - Functional, fast, hold
-     - **8.6**
-     - 8.6
-     - 35.5
-     - 34.2
-     - 8.6
+     - 22.8
+     - 22.8
+     - 75.1
+     - 70.2
+     - 22.8
    * - Functional, slow, hold
-     - -73.3
-     - 20.0
-     - -73.3
-     - 179.3
-     - 20.0
+     - 20.1
+     - 20.1
+     - 81.5
+     - 64.7
+     - 20.1
    * - Functional, fast, setup
-     - 25.2
-     - 392.0
-     - 25.2
-     - 361.0
-     - 169.3
+     - 229.4
+     - 388.5
+     - 229.4
+     - 233.1
+     - 207.1
+   * - Functional, fast, hold
+     - 8.4
+     - 8.4
+     - 28.8
+     - 27.5
+     - 8.4
    * - Shift, slow, setup
-     - **5112.3**
-     - 8725.4
-     - 5112.3
-     - 6131.0
-     - not timed
-   * - Shift, fast, hold
-     - **-20.7**
-     - 8.6
-     - -20.7
-     - 34.2
+     - 5240.8
+     - 9008.9
+     - 5240.8
+     - 6586.1
      - not timed
    * - Shift, slow, hold
-     - -120.6
-     - 20.0
-     - -120.6
-     - 179.3
+     - 20.1
+     - 20.1
+     - 79.7
+     - 64.7
      - not timed
    * - Shift, fast, setup
-     - 5967.5
-     - 9363.7
-     - 5967.5
-     - 6647.9
+     - 6135.5
+     - 9479.5
+     - 6135.5
+     - 6792.0
+     - not timed
+   * - Shift, fast, hold
+     - 8.4
+     - 8.4
+     - 28.8
+     - 27.5
      - not timed
 
-The rows in bold are the checks that bind. The other rows carry the gap
-between the corners' means at the ports. The views session's worst setup at the
-slow corner, 11.2 ps, is the output ``trk_tdata[102]`` against the early
-arrival of the reference register, and the check reads that path at 36.7 ps
-against the mean. The shift mode's hold miss at the fast corner is the path
-from ``apb_presetn`` to the first flop of its synchronizer, which the shift
-constraints time against the tester.
+The views session's worst setup at the fast corner, 207.1 ps, is a port path,
+which it times against the reference register instead of the mean. With the
+``-max`` number of the ``trk_*`` inputs in ``ambiguity_solver_func_slow.sdc``
+raised by 50 ps, the check failed on ``trk_tready``, 50.0 ps off the views
+session's path after the shift.
 
-OpenSTA 3.1 reads both files without an error. In a trial in the functional
-mode its worst setup path between registers came within 0.3 ps of the router's
-at the slow corner and 2.6 ps at the fast one, where its delays through a few
-complex cells differ from the router's by up to 3.4 ps. In the shift mode it
-takes the output of every clock gate for a constant once ``scan_en`` is held
-at 1, and left 70,039 endpoints unconstrained. Time the shift mode in a timer
-that clocks the gates in test mode.
+OpenSTA 3.1 reads all four files with the netlist and the SPEF without an
+error. In the functional mode its worst setup slack between registers came
+within 0.5 ps of the router's at the slow corner and 0.1 ps at the fast one.
+In the shift mode it takes the output of every clock gate for a constant once
+``scan_en`` is held at 1, and leaves 70,039 endpoints unconstrained. Time the
+shift mode in a timer that clocks the gates in test mode.
 
 Clocks
 ------
