@@ -374,6 +374,127 @@ whole events is lower, because the hit and candidate phases and the drain come
 in between: a full event of 1,024 hits and 256 candidates for each engine takes
 at least 6,144 cycles of hits, 1,024 of loading and 4,096 of resolving.
 
+Size
+----
+
+The requirements estimated about 82,000 standard cells and 42 SRAM macros. The
+synthesized netlist has 190,560 cells and 39,998 registers, 2.32 times the
+estimate, with the 42 macros as planned. The corrected planned size is the
+count of that netlist by unit, made by ``make size-by-unit`` with
+``scripts/size_by_unit.py``. Only registers, clock gates and macros keep their
+unit's name after flat synthesis, so the script gives every other cell to the
+unit whose registers it feeds. Register counts are exact, and cell counts of
+the smaller units can be off by a third, against a run that kept the modules
+apart. The last column compares each row with an even share of the estimate
+over the 20 rows (4,100 cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 13 12 13 10
+
+   * - Unit (instances)
+     - Cells
+     - Registers
+     - Area (um²)
+     - Even shares
+   * - ``fit_solver`` (6)
+     - 39,517
+     - 3,324
+     - 5,312.5
+     - 9.6
+   * - ``term_unit`` (24)
+     - 36,869
+     - 4,800
+     - 5,095.8
+     - 9.0
+   * - ``fit_accumulate`` (6)
+     - 22,799
+     - 2,886
+     - 3,017.1
+     - 5.6
+   * - ``scorer`` (6)
+     - 13,101
+     - 1,254
+     - 1,690.1
+     - 3.2
+   * - ``bucket_queue`` (6)
+     - 12,825
+     - 3,690
+     - 1,820.4
+     - 3.1
+   * - ``fit_store`` (6)
+     - 12,086
+     - 5,238
+     - 2,242.9
+     - 3.0
+   * - ``hit_store`` (6)
+     - 11,084
+     - 4,536
+     - 1,888.2
+     - 2.7
+   * - ``egress_merge``
+     - 7,486
+     - 3,839
+     - 1,552.1
+     - 1.8
+   * - ``reciprocal`` (6)
+     - 7,445
+     - 426
+     - 925.6
+     - 1.8
+   * - ``candidate_store`` (6)
+     - 6,735
+     - 2,364
+     - 1,094.2
+     - 1.6
+   * - ``engine_control`` (6)
+     - 5,890
+     - 1,818
+     - 898.7
+     - 1.4
+   * - ``ingress_steer``
+     - 4,865
+     - 3,825
+     - 1,259.5
+     - 1.2
+   * - ``config_sync``
+     - 3,801
+     - 1,269
+     - 581.5
+     - 0.9
+   * - Other units and glue
+     - 6,057
+     - 729
+     - 628.0
+     - 1.5
+   * - Total
+     - 190,560
+     - 39,998
+     - 28,006.6
+     -
+
+The large differences have these reasons:
+
+* ``fit_solver`` forms the exact chi-square numerator N = D·Q − P² (R1 of
+  ``doc/design_review.rst``), about 2,400 partial-product bits a pass, with
+  D·Q split in two products to meet the clock.
+* ``term_unit`` is one per hit bank, four per engine, so that the four banks'
+  hits are formed in one cycle. Each forms three 16-bit squares and two 9×16
+  products.
+* ``fit_accumulate`` adds eight terms from four banks each cycle into nine
+  exact sums up to 35 bits wide, and subtracts stripped hits.
+* ``bucket_queue`` keeps 64 heads and the bitmap in flip-flops, with a
+  64-to-1 lookup.
+* ``fit_store``, ``hit_store`` and ``candidate_store`` hold staging, read
+  capture and held words beside their SRAMs (500 flip-flops of staged fit
+  records and 544 of kept hit words in each engine).
+* ``egress_merge`` and ``ingress_steer`` keep six 4-deep FIFOs of 144 and 128
+  bits in flip-flops.
+
+Layout adds repair, hold, clock tree and port buffers on top, so the final
+netlist holds about 1.5 times the synthesized cell count. ``make
+size-by-unit`` prints both netlists.
+
 Clocks and resets
 -----------------
 
@@ -412,9 +533,12 @@ In each column the hit-list store and the two fit stores stand one above
 another at the west edge with their pins facing east, and the four hit banks
 stand at the east edge with their pins facing west, so that every macro pin
 faces the engine logic in the channel between them. Neighbouring columns meet
-back to back. The south band holds the track FIFOs, the merge and the output
-registers above the ``trk_*`` pins, and the APB slave sits at the west end of
-the south band beside its pins.
+back to back. The track FIFOs and the merge sit where the six engine buses
+meet, in the middle columns, so that only the merged beat crosses the die. The
+output registers are held in a strip along the south edge above the ``trk_*``
+pins. The APB slave is placed beside the configuration crossing, to which it
+has far more wires than to its pins. The engine logic overflows its channels
+into both bands.
 
 Timing budgets
 --------------
