@@ -54,3 +54,15 @@ Known weaknesses carried past the freeze, each left as it stands and listed:
   ``trailer_hold`` run since ``5df17e7``.
 * The block is 2.3 times the specification's estimate of 82,000 cells
   (``doc/design_review.rst`` S2).
+
+Change after the freeze
+-----------------------
+
+One RTL change followed the freeze, for the first weakness above. The bench
+run ``snapshot_reset`` was added first (``7c92cda``) and failed on the frozen
+RTL in 122 of 320 phases: a ``SNAPSHOT`` write, then a 16-cycle core reset at
+each phase of the round trip, and ``SNAPSHOT_VALID`` read 1 afterwards. The
+core now takes a request only once it has seen it low after its reset
+(``b37cf9c``, one flip-flop in ``config_sync``), and the run passes in every
+phase. The outline stays as frozen. The block's registers went from 39,997 to
+39,998.
