@@ -54,12 +54,9 @@ Each timing view holds the long-life grade's derates already. Don't derate the
 block's cell again at the top. The views leave out the exceptions that name
 pins inside the block, which are the crossing bounds between the two clocks.
 
-The figures below come from ``make views`` at ``88c8c91`` on 22 December 2026,
-on the layout that ``make final`` wrote at 13:59 UTC (netlist MD5
-``42bf0720``), from a tree at ``48ae0a7`` with a clock tree script not yet
-committed. Clock-to-output is the first entry of each table, at the lightest
-load. The slow session's setup miss is that layout's, seen in the functional
-mode on the extracted wires.
+The figures below come from ``make views`` on the layout of ``a9e5cd7``
+(``runs/layout_6``). Clock-to-output is the first entry of each table,
+at the lightest load, over the outputs of both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -69,24 +66,21 @@ mode on the extracted wires.
      - Slow
      - Fast
    * - Worst setup slack in the session
-     - **-8.1 ps**
-     - +159.8 ps
+     - +22.8 ps
+     - +207.1 ps
    * - Worst hold slack in the session
-     - +17.9 ps
-     - +4.1 ps
-   * - Clock-to-output, late, ``core_clk``
-     - 573.2 to 775.5 ps
-     - 324.0 to 417.5 ps
-   * - Clock-to-output, late, ``apb_pclk``
-     - 384.3 to 821.4 ps
-     - 206.0 to 421.9 ps
+     - +20.1 ps
+     - +8.4 ps
+   * - Clock-to-output, late
+     - 253.1 to 653.2 ps
+     - 137.6 to 359.5 ps
    * - Least period, ``core_clk`` and ``apb_pclk``
-     - 897.8 ps and 1,473.9 ps
-     - 516.3 ps and 724.8 ps
+     - 886.2 ps and 1,589.9 ps
+     - 520.5 ps and 782.8 ps
 
 The check found all 464 port bits of the netlist as pins of the abstract and of
 both timing views, both clocks as clock pins, and every one of the 396
-clock-to-output arcs of the fast view 39 to 49% below the slow one. It fails a
+clock-to-output arcs of the fast view 42 to 49% below the slow one. It fails a
 fast figure within 5% of the slow one.
 
 Two trials on the layout of 13:16 UTC, at ``48ae0a7``, show what the sessions
@@ -255,6 +249,43 @@ In the shift mode it takes the output of every clock gate for a constant once
 ``scan_en`` is held at 1, and leaves 70,039 endpoints unconstrained. Time the
 shift mode in a timer that clocks the gates in test mode.
 
+Pins
+----
+
+Signal pins sit on M5 on the north and south edges and on M6 on the west edge,
+above the SRAMs' M4 obstructions. The east edge has none. The supply pins are
+the M9 straps of ``VDD`` and ``VSS``. Layers M1 to M7 carry the block's
+signals, so route nothing of the chip over the block below M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 36
+
+   * - Edge
+     - Ports
+     - Layer
+     - Stretch
+   * - North
+     - ``cand_*``, ``hit_*``
+     - M5
+     - the whole edge
+   * - South
+     - ``trk_*``
+     - M5
+     - x 151 to 197 um
+   * - West
+     - ``apb_*``, ``apb_pclk``, ``apb_presetn``, ``core_rst_n``
+     - M6
+     - y 0 to 53.1 um
+   * - West
+     - ``scan_*``, ``test_mode``
+     - M6
+     - y 53.1 um to the top
+   * - West
+     - ``core_clk``
+     - M6
+     - y 138.5 um
+
 Clocks
 ------
 
@@ -262,7 +293,32 @@ Clocks
 at the middle of the west edge. ``apb_pclk`` is 10 ns and asynchronous to it.
 In scan shift both run at 10 ns. The port budgets count from the mean clock
 arrival at the block's registers, so the block's insertion delay is part of
-your clock balancing and not of the port budgets.
+your clock balancing and not of the port budgets. Balance the chip's tree to
+the mean arrival in the table, and allow for the block's own skew around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``core_clk`` at the block's registers and SRAMs, layout 6
+     - Slow
+     - Fast
+   * - Mean arrival, between early and late (hand-off SDC)
+     - 426.9 ps
+     - 252.2 ps
+   * - Insertion delay, late, derated
+     - 451.5 to 502.9 ps
+     - 262.8 to 300.7 ps
+   * - Skew
+     - 51.4 ps
+     - 37.9 ps
+   * - Worst clock transition
+     - 48.6 ps
+     - 38.2 ps
+
+The mean arrival of ``apb_pclk`` is 139.2 ps slow and 85.1 ps fast. The
+figures come from ``make check-clock-skew`` and ``make views`` on the layout
+of ``a9e5cd7``.
 
 Resets
 ------
@@ -279,11 +335,11 @@ Port timing
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 15 40
+   :widths: 26 18 20 36
 
    * - Ports
      - Clock
-     - Budget
+     - Budget outside, functional
      - Neighbour
    * - ``cand_*``, ``hit_*``
      - ``core_clk``
@@ -297,23 +353,56 @@ Port timing
      - ``apb_pclk``
      - 4.5 ns in and out
      - The register bus
-   * - all, scan shift
-     - both at 10 ns
-     - 3 ns in and out
-     - The tester
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - as the chain's clock above
+     - Idle while ``scan_en`` is low
 
-Each port is registered at the boundary, and every output comes from a
-flip-flop. Drive each input with ``BUFx4_ASAP7_75t_L`` or stronger, and load no
-output with more than 4 fF.
+In scan shift both clocks run at 10 ns, and every port has 3 ns outside, in
+and out, against the tester. Each port is registered at the boundary, and
+every output comes from a flip-flop. Drive each input with
+``BUFx4_ASAP7_75t_L`` or stronger, and load no output with more than 4 fF.
 
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS`` on M9 straps. The drop analysis assumes
-bump points on the M9 straps at a 40 um pitch, because the chip's bump map is
-not known yet. Check the real map against that assumption. The static drop
-limit of 2.5% per rail is the block's own; if the chip grid adds drop of its
-own, the two shares must add up to the chip's budget.
+Each copy draws 184.8 mW at the typical corner under the testbench's
+workload, 155.4 mW of it in the SRAMs, by sign-off's power check
+(``runs/signoff_4``). The SRAMs' share is an estimate. It rests on their
+Liberty and on the specification's assumption of 3, 2 and 1.5 mW for each
+active 256x128, 256x64 and 256x34 macro (78 mW for the 42), which sign-off's
+power and drop checks take.
+
+The static drop limit of 2.5% per rail is shared between the block and the
+chip, since their drops add. The block's own drop, with ideal supplies on the
+30 M9 pin shapes of each rail, is 0.46% on ``VDD`` and 0.49% on ``VSS``
+(sign-off, ``runs/signoff_4``). That leaves the chip's grid and bumps
+2.0% of each rail at the block's M9 pins. Feed every M9 strap of both
+rails, since the block was judged with all of them fed.
+
+With no traffic and both clocks running at the root, the standard cells draw
+11.0% of their full-load power (5.29 mW against 48.0 mW) at the typical
+corner (``make check-power-ratio`` on the routed netlist of layout 6, the
+testbench's
+workload window from 1,374 to 36,403 ns against its idle window from 36,405 to
+58,221 ns, both with both clocks running at the root). In the idle window the
+registers take 2.37 mW and the clock tree 1.84 mW. Size the rack's idle budget
+on that figure.
+
+Four copies
+-----------
+
+The block is placed four times, one copy per quadrant, each behind its own
+track finders. Turn each copy so that its ingress edge (north in R0) faces
+its track finders and its egress edge the host DMA: R0 or MY with the track
+finders to the north, MX or R180 with them to the south. The APB, clock and
+scan pins follow the west edge to the east under MY and R180. The timing
+views hold for every orientation. The M9 supply pins run
+on a 10.8 um pitch, so place each copy on that grid of the chip's straps, and
+leave room between copies for the chip's own wires, which can't pass over a
+copy below M8. Every copy has its own clock root pin, so the chip's tree
+balances the four mean arrivals. Each copy needs the full-load current of
+one block on its own straps.
 
 Scan
 ----

@@ -12,14 +12,16 @@ layout, so run ``make final`` first.
 Bench, coverage and mutants
 ---------------------------
 
-The top-level bench runs ten cases from ``tests/cases/``, written by the
-reference model, and sign-off runs it on the RTL, measures its coverage and
-plants mutants in the RTL. On commit ``e1ec183`` all ten runs pass, coverage is
-98.97% of lines and 98.11% of branches, and the bench catches 28 of 30 mutants
+The top-level bench has twelve runs. Eleven take the ten cases in
+``tests/cases/``, written by the reference model (``trailer_hold`` runs the
+smoke case again), and ``snapshot_reset`` needs none. Sign-off runs the bench
+on the RTL, measures its coverage and plants mutants in the RTL. In the whole
+run at ``a9e5cd7`` (``runs/signoff_4``) all twelve runs pass, coverage is
+98.97% of lines and 98.11% of branches, and the bench catches 29 of 30 mutants
 over all modules and 19 of 20 in control logic.
 
-Three mutants survive. None of them changes what the ports show, as far as the
-following reasoning goes, so no test was added for them:
+Two mutants survive. Neither changes what the ports show, as far as the
+following reasoning goes, so no test can catch them:
 
 .. list-table::
    :header-rows: 1
@@ -32,14 +34,14 @@ following reasoning goes, so no test was added for them:
      - It changes ``CYCLES`` only at values 0xFFF0 to 0xFFFF that are not
        multiples of 16, and a snapshot is taken only at a frame boundary,
        where ``CYCLES`` is a multiple of 16.
-   * - ``engine_control``: a finished engine returns to load instead of
-       staying finished
-     - It returns to finished one cycle later, so only the trailer moves by a
-       cycle while track FIFOs drain under back-pressure. The interface sets
-       no trailer latency.
    * - ``scorer``: the enable of ``w_chi_3`` stuck at 1
      - Its source loads only at a start, and starts come at least two cycles
        apart, so the register holds the same value at its only use.
+
+A third, an engine that leaves its finished state for loading, survived an
+earlier run, and the run ``trailer_hold`` now catches it: that run holds the
+track output until every engine has finished and requires the trailer within
+three cycles of the drain.
 
 The run ``snapshot_reset`` needs no case folder. It writes ``SNAPSHOT`` and
 pulls ``core_rst_n`` low for 16 cycles, the shortest reset allowed, 0 to 79

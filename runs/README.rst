@@ -82,6 +82,15 @@ macros'.
      -
      - 0
      - 64,865
+   * - :doc:`layout_6`
+     - ``a9e5cd7``
+     - final
+     - 0
+     - 0
+     - +8.4
+     -
+     - 0
+     - 65,114
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
@@ -92,4 +101,4 @@ The synthesis figures are the synthesis tool's own estimate before any repair,
 which counts port delays from the clock source.
 
 Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
-:doc:`signoff_3`. The RTL freeze and its outline are in :doc:`rtl_freeze`.
+:doc:`signoff_3`, :doc:`signoff_4`. The RTL freeze and its outline are in :doc:`rtl_freeze`.

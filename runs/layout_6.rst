@@ -32,8 +32,8 @@ time, in the router's timer unless stated.
      - +6.9 ps
      - +3.5 ps
      - +3.5 ps
-   * - The same on sign-off's SPEF, constraints first
-     - −4.3 ps
+   * - The views session on sign-off's SPEF, constraints first
+     - −8.3 ps
      - +9.9 ps
      - −8.3 ps
    * - Sign-off (its own timer and SPEF)
@@ -142,16 +142,16 @@ Worst paths after
      - Sign-off, its own SPEF
    * - Worst path
      - +22.8 ps, engine 2 ``low_product_2[24]``
-     - SO_WORST
+     - +29.2 ps, the same endpoint
    * - Worst output port
      - +22.3 ps, ``trk_tdata[110]``, against the mean
-     - SO_OUT
+     - +125.3 ps, ``trk_tdata[110]``, against a reference register
    * - Worst input port
      - +27.3 ps, ``cand_tvalid``
-     - SO_IN
+     - +34.8 ps, ``cand_tvalid``
    * - Engine 3 ``chi_2[13]``, the worst path of layout 5
      - +72.6 ps
-     - CHI_SO
+     - +80.0 ps
 
 Placement by unit
 -----------------
@@ -209,3 +209,6 @@ Own checks
    make scan-sim           16 chains, 0 mismatches, SCAN SHIFT PASS
    make xprop-sim          RTL and final netlist: 0 unknown control outputs, XPROP PASS
    make views              VIEWS PASS, HANDOFF TIMING PASS
+   make check-power-ratio  load window 1374 to 36403 ns: 48.000 mW of standard cells
+                           idle window 36405 to 58221 ns: 5.290 mW
+                           FIGURE idle_to_full_ratio 0.1102, POWER RATIO PASS
