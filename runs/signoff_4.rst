@@ -9,7 +9,6 @@ byte. Every check ran; the whole ``make signoff`` took 6,431 s, and the run ende
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 50 s
    PASS  size         2 of 2 items passed, 50 s
    PASS  bench        16 of 16 items passed, 111 s
@@ -68,9 +67,10 @@ SS, TT and FF passed with them.
 What the checks left out
 ------------------------
 
-The lock check reads the locked limits beside the project, which a clone
-elsewhere doesn't have, so it was run on its own in the working copy at the
-same commit (``signoff run ... --only lock``): PASS, 2 of 2. The run printed
+The lock check compares the limits file with the locked copy kept beside the
+working copy, which a clone in another folder doesn't have, so the run listed
+it as not applicable. It was run on its own in the working copy at the same
+commit (``signoff run ... --only lock``): PASS, 2 of 2. The run printed
 these notes, which limit what the passes say:
 
 * drc: the deck ran on 191 of the die's 952 windows (the default draw), and
