@@ -236,7 +236,7 @@ For each projection:
    chi  = min(65535, (Nt · r1) >> 16)   otherwise
 
 The candidate's chi-square is min(65535, chi_y + chi_z). Against the exact sum
-of squared residuals c of each projection, |chi − c| ≤ 2 + c/4096 while chi is
+of squared residuals c of each projection, ``|chi − c| ≤ 2 + c/4096`` while chi is
 below 65535. The reference model checks this bound against a double-precision
 least-squares fit on random full-range tracks.
 
