@@ -243,6 +243,20 @@ size-by-unit: size-by-unit-synth final
 	  --csv $(SIZE_DIR)/final.csv > $(SIZE_DIR)/final.txt || { cat $(SIZE_DIR)/final.txt; exit 1; }
 	@sed -n '/^Against the plan/,$$p' $(SIZE_DIR)/final.txt
 
+# Cells of the final layout by the stage that added them, the repair cells by
+# the net they serve, and every cell that drives nothing. It reads the layout
+# as it stands and builds nothing, so PNR_DIR and SYNTH_NETLIST may point at a
+# kept release. Tables and CSV files in build/cells-by-stage/.
+.PHONY: cells-by-stage
+
+CELLS_DIR := build/cells-by-stage
+
+cells-by-stage:
+	@echo "cells-by-stage: $(PNR_DIR)/final.def, tables in $(CELLS_DIR)"
+	@mkdir -p $(CELLS_DIR)
+	python3 scripts/cells_by_stage.py --def $(PNR_DIR)/final.def --netlist $(PNR_RESULTS)/6_final.v \
+	  --synthesized $(SYNTH_NETLIST) --out $(CELLS_DIR)
+
 # Hand-off views of the final layout, the router's sessions in tools/views.mk
 .PHONY: views
 
