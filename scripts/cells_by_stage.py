@@ -562,6 +562,8 @@ def run(arguments):
     if design_repair_start is not None:
         notes.append(f"rebuffer* numbered below {design_repair_start} (the first design repair buffer) is placement"
                      " repair, the rest timing repair.")
+    remapped = sum(1 for name in index if REMAP_NAME.match(name))
+    notes.append(f"Timing repair holds {number(remapped)} cells of logic that it restructured (remap*).")
     lines += render("Cells of the final layout by the stage that added them", header, rows, notes)
     write_csv(os.path.join(arguments.out, "stages.csv"), header, rows)
 
@@ -736,8 +738,8 @@ def run(arguments):
              "reset (a reset synchronizer drives the net, or logic that they and test_mode feed alone), scan",
              "enable (the scan_en port, or SE among the loads), clock-gate enable (ENA among the loads), SRAM (a",
              "macro drives the net or is among the loads), scan input (the loads are SI pins alone), long data",
-             f"wire (the net's driver and final loads span over {arguments.long_wire:g} um, half perimeter), other",
-             "with one final load on the net, other.",
+             f"wire (the net's driver and final loads span over {arguments.long_wire:g} um, half perimeter), and",
+             "other, split by whether the net has one final load or several.",
              "Restructured logic of timing repair (remap*) counts as its own driver."]
     lines += render("Repair and hold cells by the kind of net they serve", header, rows, notes)
     write_csv(os.path.join(arguments.out, "repair_kinds.csv"), header, rows)
@@ -761,7 +763,7 @@ def run(arguments):
     write_csv(os.path.join(arguments.out, "repair_engines.csv"), header, rows)
 
     # Table of the largest nets
-    header = ["Driver", "Unit", "Kind", "Cells", "Area um2", "Final loads"]
+    header = ["Driver", "Unit", "Kind of most cells", "Cells", "Area um2", "Final loads"]
     rows = []
     for origin, tally in sorted(origins.items(), key=lambda item: -item[1].area)[:arguments.drivers]:
         if origin[0] == "port":
