@@ -808,7 +808,7 @@ def run(arguments):
     for kind in ("tap", "fill", "decap"):
         rows.append([f"{kind} cells, no outputs, not checked", number(left_out[kind]), "", ""])
     lines += render("Cells whose outputs drive no load and no port", header, rows)
-    write_csv(os.path.join(arguments.out, "unloaded.csv"), header,
+    write_csv(os.path.join(arguments.out, "unloaded.csv"), ["Master", "Cell"],
               [[cell_type, name] for cell_type, names in sorted(idle.items()) for name in sorted(names)])
 
     # Write and print the text
