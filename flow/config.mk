@@ -59,6 +59,8 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/output_region.tcl
 export OUTPUT_REGION_PORTS = trk_*
 export OUTPUT_REGION_DEPTH = 5.4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Build the scan enable tree once the cells have their places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
@@ -68,11 +70,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 10
+# Repair before routing aims at the clock itself and at 5 ps of hold. The
+# routed design is repaired once more on its extraction, with the margins
+# that cover sign-off's own reading (Floorplan, Margins).
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 4
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl

@@ -159,6 +159,10 @@ set sram_arrivals [lsort -real $sram_arrivals]
 puts [format "Clock repair: %d SRAM clock pins buffered, arrivals %.1f to %.1f ps" \
   $count [lindex $sram_arrivals 0] [lindex $sram_arrivals end]]
 
+# Order the scan chains by clock leaf before hold repair
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+
 # Repair timing on the built tree
 repair_timing_helper
 detailed_placement
