@@ -113,6 +113,12 @@ def read_def(path):
     return design
 
 
+# The outline fixed at RTL freeze, where the floorplan met the starting
+# utilization of 62%. A netlist with fewer cells keeps it, at a lower figure.
+FROZEN_DIE = (332.046, 277.02)
+FROZEN_UTILIZATION = 62.6
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -137,9 +143,10 @@ def check_outline(checker, config, floorplan, masters):
         area += size[0] * size[1]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
-    target = float(config['TARGET_UTILIZATION'])
-    checker.verdict('utilization at floorplan', abs(utilization - target) <= 2.0,
-                    '%.1f%% of %.0f um2 against %.0f%%' % (utilization, core_area, target))
+    checker.verdict('outline frozen', abs(width - FROZEN_DIE[0]) < 0.001 and abs(height - FROZEN_DIE[1]) < 0.001,
+                    'die %.3f by %.3f um against the frozen %.3f by %.3f um' % (width, height, *FROZEN_DIE))
+    print('check_layout: utilization at floorplan %.1f%% of %.0f um2, %.1f%% at the RTL freeze' % (
+        utilization, core_area, FROZEN_UTILIZATION))
 
 
 def check_macros(checker, config, design, masters):
