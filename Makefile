@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 CASE_FILES := $(shell find tests/cases -type f | sort)
 # The views script reads the final layout and changes no stage of it
-FLOW_FILES := $(sort $(filter-out flow/write_views.tcl,$(wildcard flow/*))) tools/pnr.mk tools/route_hook.tcl
+FLOW_FILES := $(sort $(filter-out flow/write_views.tcl,$(wildcard flow/*))) tools/pnr.mk tools/route_hook.tcl tools/route_repair_hook.tcl
 SIGNOFF_CONFIG := signoff/ambiguity_solver.toml
 
 # Stamp the content of the prerequisites and of $(1), and touch the stamp only

@@ -16,7 +16,8 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) WORK_HOME=$(PNR_WORK) \
   OPENROAD_EXE=/usr/local/bin/laypnr PNR_SDC_FILE=$(PNR_FLOW_SDC) \
   SDC_FILE=$(PNR_FLOW_SDC) TMPDIR=/tmp CTS_ARGS="$(PNR_CTS_ARGS)" \
-  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_hook.tcl)
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_hook.tcl) \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair_hook.tcl)
 # Bound the tree's skew, which it would otherwise spend on timing
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 -max_slew 35 \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
