@@ -53,4 +53,7 @@ report_worst_slack -max -digits 1 > $out_dir/slack.txt
 report_estimate > $out_dir/estimate.txt
 report_choices > $out_dir/choices.txt
 write_netlist $out_dir/$top.v
+
+# Write models of the cells, so that the unit bench can run the netlist
+write_cell_models $out_dir/cells.v
 puts "synth-unit: wrote $out_dir/$top.v"

@@ -19,7 +19,8 @@ synth-unit:
 	@cat $(UNIT_DIR)/results.txt
 
 # One synthesized unit placed alone, for trials of its arithmetic. Give
-# UNIT_TOP, UNIT_SDC and the UNIT_DIR of its make synth-unit run.
+# UNIT_TOP, UNIT_SDC and the UNIT_DIR of its make synth-unit run, and
+# UNIT_VCD, UNIT_SCOPE and UNIT_VCD_END for power on a simulation's activity.
 .PHONY: place-unit
 
 UNIT_PLACE_SCRIPT ?= runs/refit_products/place_unit.tcl
@@ -27,6 +28,7 @@ UNIT_PLACE_SCRIPT ?= runs/refit_products/place_unit.tcl
 place-unit:
 	@echo "place-unit: laypnr on $(UNIT_DIR)/$(UNIT_TOP).v, log in $(UNIT_DIR)/place.log"
 	@UNIT_TOP=$(UNIT_TOP) UNIT_DIR=$(UNIT_DIR) UNIT_SDC=$(UNIT_SDC) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	  UNIT_VCD=$(UNIT_VCD) UNIT_SCOPE=$(UNIT_SCOPE) UNIT_VCD_END=$(UNIT_VCD_END) \
 	  laypnr -exit $(UNIT_PLACE_SCRIPT) > $(UNIT_DIR)/place.log 2>&1 \
 	  || { tail -20 $(UNIT_DIR)/place.log; exit 1; }
 	@grep "^place-unit" -A3 $(UNIT_DIR)/place.log | tail -n 8
