@@ -19,12 +19,13 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all model cases bench synth equivalence floorplan place cts route final early early-placed placement-units check-layout check-flow ci ci-layout signoff clean FORCE
+.PHONY: all model cases bench arith synth equivalence floorplan place cts route final early early-placed placement-units check-layout check-flow ci ci-layout signoff clean FORCE
 
 all: bench equivalence early final
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/trials.mk
 
 # Reference model and its cases
 model:
@@ -46,6 +47,10 @@ build/make/bench.passed: build/make/bench.md5
 	touch $@
 
 bench: build/make/bench.passed
+
+# Unit bench of the fit arithmetic on the vectors in tests/cases/arith
+arith:
+	scripts/run_arith_bench.sh
 
 # Synthesis and its proof against the RTL
 synth: synth-netlist

@@ -196,6 +196,9 @@ module arith_tb;
     if (index >= 0 && index < int'(counts[0])) begin
       miss = term_out !== term_vectors[index];
       tally(0, index, miss, $sformatf("got %h, expected %h", term_out, term_vectors[index]));
+      if (index == int'(counts[0]) - 1) begin
+        $display("term: last output in cycle %0d", cycle);
+      end
     end
 
     due = solver_line.size() > 0 && solver_line[0].due == cycle;
@@ -207,6 +210,9 @@ module arith_tb;
     end
     if (due) begin
       index = solver_line.pop_front().index;
+      if (index == int'(counts[1]) - 1) begin
+        $display("solver: last output in cycle %0d", cycle);
+      end
       miss = solver_out.zero_det !== solver_vectors[index].zero_det
           || solver_out.n_y !== solver_vectors[index].n_y
           || solver_out.n_z !== solver_vectors[index].n_z;
@@ -273,6 +279,17 @@ module arith_tb;
       scorer_free = next_start(cycle);
     end
   endtask
+
+  // Dump the term unit and the solver for a power estimate on request
+  initial begin
+    string vcd;
+    if ($value$plusargs("vcd=%s", vcd)) begin
+      $display("dumping the term unit and the solver to %s", vcd);
+      $dumpfile(vcd);
+      $dumpvars(0, u_term);
+      $dumpvars(0, u_solver);
+    end
+  end
 
   initial begin
     string folder;
