@@ -246,11 +246,59 @@ Building the products
 The RTL writes each product as an operator, split and registered by hand where
 the 909 ps stage needs it (D·Q is formed from the two halves of D in one stage
 and joined in the next), and leaves the partial products and their reduction to
-synthesis. Hand-built radix-4 Booth multipliers with Dadda carry-save trees and
-folded squarers came out the same size or larger in trial synthesis, so they
-were not kept (``runs/trial_synthesis_2``). The y and z projections share one
-datapath, z one cycle behind y, because the engine starts a fit at most once
-every four cycles.
+synthesis. Synthesis builds these products, the squares included, from radix-4
+recoded digits, as in *Multipliers, Algorithms and Hardware Designs*, "Modified
+Booth's Recoding" and "Radix-4 Multipliers", and adds the rows of each
+expression in one carry-save tree with one carry-propagate adder at its end, as
+in "Using Carry-Save Adders" of the same survey. The y and z projections share
+one datapath, z one cycle behind y, because the engine starts a fit at most
+once every four cycles.
+
+Hand-written forms were compared with the operators in one term unit and in
+the fit solver, at synthesis and after placement of each unit alone
+(``runs/refit_products``). They were a squarer that forms each cross product
+once at twice its weight (the survey's "Squaring"), radix-4 Booth recoding as
+in *Booth Multiplier, Pipelined Radix-4 and Radix-8*, section 3.5, "Improvised
+Booth Multiplier (Radix 4)", and both with a hand-written tree of 3:2 counters
+(the survey's "Wallace and Dadda trees") or with their rows added by synthesis.
+Every form met the 909 ps clock, and at the block's synthesis effort none was
+smaller or drew less power on the unit testbench's activity:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Form, placed, against the operators
+     - Term unit area
+     - Term unit power
+     - Solver area
+     - Solver power
+   * - Folded squares
+     - +12.0%
+     - +4.7%
+     - +7.4%
+     - +1.5%
+   * - Folded squares, carry-save tree
+     - +22.6%
+     - +13.6%
+     - +15.8%
+     - +24.3%
+   * - Radix-4 Booth
+     - +49.8%
+     - +38.4%
+     - +29.5%
+     - +28.3%
+   * - Radix-4 Booth, carry-save tree
+     - +62.6%
+     - +48.3%
+     - +42.4%
+     - +56.8%
+
+The survey counts a squarer as far cheaper than a multiplier of its width.
+That holds against rows of AND gates, but radix-4 digits already halve the
+rows, and each folded bit still needs a gate of its own, so the two came out
+close and the hand form lost on its gates. The products therefore stay
+operators.
 
 Score and bucket
 ~~~~~~~~~~~~~~~~

@@ -100,5 +100,9 @@ and later records name commits of this history.
 The synthesis figures are the synthesis tool's own estimate before any repair,
 which counts port delays from the clock source.
 
+The comparison of hand-written product forms with the operators, at
+synthesis and placement of a term unit and the fit solver alone, is in
+:doc:`refit_products`.
+
 Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
 :doc:`signoff_3`, :doc:`signoff_4`. The RTL freeze and its outline are in :doc:`rtl_freeze`.
