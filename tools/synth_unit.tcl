@@ -50,6 +50,7 @@ report_design_area > $out_dir/area.txt
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 5 > $out_dir/paths.txt
 report_worst_slack -max -digits 1 > $out_dir/slack.txt
+report_check_types -max_slew -violators > $out_dir/slew.txt
 report_estimate > $out_dir/estimate.txt
 report_choices > $out_dir/choices.txt
 write_netlist $out_dir/$top.v
