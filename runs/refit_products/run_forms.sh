@@ -22,6 +22,7 @@ forms=(
   "solver_folded fit_solver $solver_rtl $trials/solver_folded/fit_projection.sv $trials/solver_folded/fit_solver.sv $common"
   "solver_booth_adder fit_solver $solver_rtl $trials/solver_booth_adder/fit_projection.sv $trials/solver_booth_adder/fit_solver.sv $common"
   "solver_booth fit_solver $solver_rtl $trials/solver_booth/fit_projection.sv $trials/solver_booth/fit_solver.sv $common"
+  "solver_signed_square fit_solver $solver_rtl $trials/solver_signed_square/fit_projection.sv rtl/fit_solver.sv"
 )
 
 # An effort other than the block's may be given, such as high
