@@ -2,7 +2,7 @@ Refit products: operators against folded squarers and radix-4 Booth
 ===================================================================
 
 The RTL of ``a992ce9``, unchanged, against hand-written forms of the same
-products, with the trial sources and scripts of ``04254a9``. You repeat the
+products, with the trial sources and scripts of ``6d62be7``. You repeat the
 whole comparison with ``runs/refit_products/run_forms.sh``, which takes about
 eight minutes on four threads, and with ``runs/refit_products/run_forms.sh
 high`` for the second table below.
@@ -49,6 +49,10 @@ and only the products change. The shared modules are in
    * - Folded squares and Booth products, carry-save (term unit)
      - Squares folded and the two 9×16 products in radix-4 digits, both
        through ``carry_save_tree``.
+   * - Signed P squared (solver)
+     - Operators, with P passed on signed and squared as a signed 31-bit
+       operator, in place of its absolute value in stage 2 and an unsigned
+       30-bit square in stage 3. Radix-4 digits need 16 digits for either.
 
 How each form was measured
 --------------------------
@@ -220,14 +224,35 @@ Fit solver with its reciprocal, at the block's synthesis effort:
      - 1,727.4
      - +43.3
      - 4.973
+   * - Signed P squared
+     - 7,726
+     - 1,011.4
+     - +8
+     - −29.2
+     - 11,336
+     - 1,205.4
+     - +39.5
+     - 3.149
 
 Every form met the clock by synthesis's estimate and after placement, since
-synthesis trades spare time for area and placement repairs what is left. The
-operators gave the fewest cells, the least area and the least power in both
-units, at synthesis and at placement. The closest hand form, the folded
-squarer with synthesis's own tree, took 7.1% more area at synthesis and 12.0%
-more placed in the term unit, and 7.5% and 7.4% more in the solver, with 4.7%
-and 1.5% more power. Radix-4 Booth took 29% to 66% more area.
+synthesis trades spare time for area and placement repairs what is left.
+Placement grew every form by 15% to 23% in area and 33% to 51% in cells over
+synthesis, nearly all of it at its first timing-driven repair of slew, load
+and fanout, although a unit alone has no long wires (see below).
+
+Against every hand-written form, the operators gave the fewest cells, the
+least area and the least power in both units, at synthesis and at placement. The closest hand form, the folded squarer with synthesis's own
+tree, took 7.1% more area at synthesis and 12.0% more placed in the term
+unit, and 7.5% and 7.4% more in the solver, with 4.7% and 1.5% more power.
+Radix-4 Booth took 29% to 66% more area.
+
+Squaring the signed P came out 0.3% smaller at synthesis, 0.6% smaller placed
+and 0.7% lower in power, with one more register and 7 ps less placed slack.
+Built again with ``make synth-unit`` on copies of ``unit.sdc`` at five periods
+from 860 to 960 ps, 909 ps included, and at both efforts, it was smaller than
+the operators in six of ten builds and larger in four, by 0.9% at most. That
+is within what a small change of the clock moves a netlist, so the absolute
+value stays.
 
 The same comparison at high synthesis effort, which the block does not use,
 keeps the order. Placed area and power against the operators:
@@ -291,6 +316,19 @@ larger than synthesis's own tree on the same rows in every case (251.3 against
 222.0 um² for the folded term unit, 343.7 against 306.7 for Booth, 1,185.1
 against 1,091.0 and 1,475.0 against 1,308.1 for the solver). Placement then
 adds repair buffers in proportion, so the differences stay or grow there.
+
+Placement growth
+----------------
+
+The growth at placement comes from the transition limits. The operator
+netlists placed again with ``make place-unit`` on a copy of
+``unit.sdc`` without its two ``set_max_transition`` lines grew by 1.2% (term
+unit, 1,586 cells, 209.2 um², +41.6 ps) and 0.7% (solver, 7,758 cells,
+1,021.5 um², +43.6 ps), against 17.3% and 19.5% with the limit. Synthesis had
+left 21 nets of the term unit over the limit by its own estimate, by 7 ps at
+most (``slew.txt`` of ``make synth-unit``), while placement added 612 buffers
+and inverters. The limit is the specification's and stays, and this record
+does not follow the repair into the block's layout.
 
 Conclusion
 ----------
