@@ -12,6 +12,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+import power_classes
+
 LIMIT = 0.15
 ROOT = Path(__file__).resolve().parent.parent
 CELL_LIBRARIES = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
@@ -223,58 +225,6 @@ def read_report(name, text):
     return cells
 
 
-# Sort the netlist's instances by kind
-def read_kinds(netlist):
-    kinds = {}
-    pattern = re.compile(r"^\s*(\w+)_ASAP7_75t_\w+\s+(\\\S+|\w+)")
-    with open(netlist) as handle:
-        for line in handle:
-            match = pattern.match(line)
-            if not match:
-                continue
-            cell, name = match.group(1), match.group(2).lstrip("\\")
-            if cell.startswith("ICG"):
-                kinds[name] = "clock gates"
-            elif cell.startswith(("DFF", "SDF", "DHL", "DLL", "ASYNC")):
-                kinds[name] = "registers"
-            elif name.startswith(("clkbuf", "sram_clkbuf", "clkload")):
-                kinds[name] = "clock buffers"
-            else:
-                kinds[name] = "logic"
-    return kinds
-
-
-# Sum the standard cells' power by kind and by unit
-def sum_instances(name, path, kinds):
-    by_kind = {}
-    by_unit = {}
-    leakage = 0.0
-    for line in Path(path).read_text().splitlines():
-        fields = line.split()
-        if len(fields) != 5:
-            continue
-        try:
-            values = [float(field) for field in fields[:4]]
-        except ValueError:
-            continue
-        instance = fields[4].replace("\\", "")
-        kind = kinds.get(instance)
-        if kind is None:
-            continue
-        unit = instance.split(".")[0] if "." in instance else "top level"
-        by_kind[kind] = by_kind.get(kind, 0.0) + values[3]
-        by_unit[unit] = by_unit.get(unit, 0.0) + values[3]
-        leakage += values[2]
-    if not by_kind:
-        fail(f"the {name} instance report in {path} has no standard cells")
-    total = sum(by_kind.values())
-    say(f"{name}: {total * 1e3:.3f} mW over the instances, leakage {leakage * 1e3:.3f} mW")
-    for kind, power in sorted(by_kind.items(), key=lambda item: -item[1]):
-        say(f"{name}:   {kind:14} {power * 1e3:9.3f} mW")
-    for unit, power in sorted(by_unit.items(), key=lambda item: -item[1])[:12]:
-        say(f"{name}:   {unit:14} {power * 1e3:9.3f} mW")
-
-
 def main():
     parser = argparse.ArgumentParser(description="Idle to full-load standard-cell power ratio")
     parser.add_argument("--log", default="build/bench/test=workload.log", help="RTL workload run with the windows")
@@ -313,9 +263,10 @@ def main():
     say(f"both power reports in {time.time() - started:.0f} s")
 
     # Show where each window's power goes
-    kinds = read_kinds(ROOT / args.netlist)
-    for name in ["load", "idle"]:
-        sum_instances(name, work / f"{name}_instances.txt", kinds)
+    try:
+        power_classes.report(ROOT / args.netlist, work)
+    except (power_classes.ClassError, OSError) as error:
+        fail(f"the power by class failed: {error}")
     ratio = power["idle"] / power["load"]
     print(f"FIGURE full_load_cell_power_mw {power['load'] * 1e3:.3f}")
     print(f"FIGURE idle_cell_power_mw {power['idle'] * 1e3:.3f}")
