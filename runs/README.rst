@@ -102,3 +102,5 @@ which counts port delays from the clock source.
 
 Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
 :doc:`signoff_3`, :doc:`signoff_4`. The RTL freeze and its outline are in :doc:`rtl_freeze`.
+The standard-cell power of release 1.0 by class, in both windows of the power
+check, is in :doc:`idle_power_1.0`.
