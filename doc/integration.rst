@@ -245,9 +245,128 @@ session's path after the shift.
 OpenSTA 3.1 reads all four files with the netlist and the SPEF without an
 error. In the functional mode its worst setup slack between registers came
 within 0.5 ps of the router's at the slow corner and 0.1 ps at the fast one.
-In the shift mode it takes the output of every clock gate for a constant once
-``scan_en`` is held at 1, and leaves 70,039 endpoints unconstrained. Time the
-shift mode in a timer that clocks the gates in test mode.
+In the shift mode it leaves 70,039 endpoints untimed, as the next section
+explains.
+
+Scan shift timing
+~~~~~~~~~~~~~~~~~
+
+In scan shift the constraints hold ``scan_en`` and ``test_mode`` at 1, and
+every clock gate passes the clock. The kit's Liberty model of the gate
+(``ICGx*``) gives it three arcs from ``CLK`` to ``GCLK``: one without a
+condition, which carries the rising edge, and two falling arcs with the
+conditions ``ENA+(!ENA*SE)`` and ``!ENA*!SE``. With ``SE`` held at 1 the first
+condition is always true, and OpenSTA then turns off the arc without a
+condition, as it does with any default arc whose conditional arc holds. Only
+the falling edge passes the gate. The registers behind it still have a clock,
+but a rising-edge register neither launches nor captures on it. In the
+functional mode ``SE`` is 0, no condition is constant and every gate passes
+both edges. The router's timer keeps the arc without a condition in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Session
+     - Timer and cell models
+     - Shift mode on the layout of ``a9e5cd7``
+   * - The router's sessions, among them the hand-off check of ``make views``
+     - The router's timer, the kit's Liberty
+     - Every endpoint timed (the table above).
+   * - Sign-off (``runs/signoff_4``)
+     - OpenROAD, with sign-off's own copy of the kit's sequential Liberty, in
+       which that falling arc has no condition
+     - Every endpoint timed. Hold +19.0 ps at SS, +13.9 ps at TT and +7.7 ps
+       at FF, the functional mode's figures. Setup +5,257 ps at SS.
+   * - OpenROAD or OpenSTA with the kit's Liberty
+     - OpenSTA
+     - 70,039 endpoints untimed, every register clock pin with a clock.
+
+The count comes from ``scripts/untimed_registers.tcl`` run in OpenROAD 26Q2 on
+the final DEF of ``a9e5cd7`` at the slow corner, without the extracted wires,
+since wires set no constant and so change no count. The same script in the router left no endpoint untimed
+in the shift mode. In the functional mode OpenROAD leaves 3 untimed, the first
+flops of the three reset synchronizers, whose reset ports carry only a
+``set_max_delay``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit
+     - Untimed in shift
+     - Untimed in functional
+   * - The six engines
+     - 57,438
+     - 0
+   * - Egress
+     - 7,278
+     - 0
+   * - Ingress
+     - 3,787
+     - 0
+   * - Top level: synthesis's gate enables and output ports
+     - 1,011
+     - 0
+   * - Configuration crossing, inputs fed from gated registers
+     - 513
+     - 0
+   * - Frame timer
+     - 12
+     - 0
+   * - Reset synchronizers
+     - 0
+     - 3
+   * - Total
+     - 70,039
+     - 3
+
+By pin, the 70,039 are 38,296 scan inputs and 27,960 data inputs of
+registers, 852 enables of clock gates, 2,772 inputs of the 42 SRAMs and 159
+output ports (``trk_*`` and 14 of the 15 ``scan_out`` ports on ``core_clk``).
+An ungated register is untimed where all its inputs come from gated ones.
+
+Three checks time these paths instead. Sign-off times the shift mode at all
+three corners, and its figures are the shift mode's of record. The hand-off
+check times the shift SDC of both corners in the router. The functional mode
+times the same scan and data inputs of the same registers on the same clock
+tree, since a gate's rising arc is the same arc in both modes, and hold does
+not depend on the period, so its hold check at both corners also bounds shift
+hold between registers. Only the port paths differ, with 3 ns at the tester
+in shift.
+
+A change of the shift constraints lets OpenSTA time them: hold ``scan_en``
+at 1 on the scan flip-flops' ``SE`` pins instead of at the port, and give the
+port the tester's budget of the other inputs. Added to the shift constraints
+it reads as below. In a hand-off shift SDC, give ``scan_en`` the numbers of
+the other ``core_clk`` inputs of the same file instead.
+
+.. code-block:: tcl
+
+   unset_case_analysis [get_ports scan_en]
+   set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+   set outside [at_mean_arrival core_clk]
+   set_input_delay {*}$outside -min 0 [get_ports scan_en]
+   set_input_delay {*}$outside -max 3000 [get_ports scan_en]
+
+Each flip-flop then takes its scan input as before. The gates' ``SE`` pins are
+no longer constant, so OpenSTA keeps their rising arc. The change adds
+checks and removes none: every constant of the stock constraints stays except
+on the loads of ``scan_en`` other than the flip-flops, which are then timed
+with either value, and ``scan_en`` is checked at the gates against the shift
+clock. It has not been tried in sign-off or in the router. In OpenROAD on the same layout this left no endpoint
+untimed. The clock of the gated register that was compared
+(``base_3[0]`` of engine 0's scorer) arrived at 242.47 ps, as in the router,
+without wires. On the extracted wires the slow corner's worst hold slack was
++20.1 ps, as in the router's hand-off check of the shift mode above, and its
+worst setup slack +4,124.4 ps.
+
+Two other fixes were tried and fail. A generated clock at each of the 1,324
+gates' outputs times every endpoint, but OpenSTA finds no path for their
+insertion delay through the disabled arc and starts each at 0 ps, so hold from
+gated into ungated registers read −235.3 ps without wires. Setting
+``sta_cond_default_arcs_enabled`` to 0 turns off more default arcs, and left
+79,908 endpoints untimed in shift.
 
 Pins
 ----
