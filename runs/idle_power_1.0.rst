@@ -186,6 +186,13 @@ Leakage (0.95 mW) follows the cell count, so the area recovery lowers it. The
 engines, behind their root gates, draw 0.09 mW in idle, so trimming their
 logic lowers full-load power and leaves idle power where it is.
 
+The whole check was also run once with the new script, on release 1.0's
+routed netlist, its bench and its saved activity of both windows, so that only
+the two power reports and the classes were made again. The reports came out
+the same, line for line, the FIGURE lines read 48.000 mW, 5.290 mW and
+0.1102 as before, the class tables above were printed for both windows, and
+the check passed.
+
 What was not done
 -----------------
 
