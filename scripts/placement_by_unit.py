@@ -450,6 +450,104 @@ def print_tables(design, tallies, band):
             100 * entry.band_area / entry.area))
 
 
+def engine_columns(design, masters):
+    """Span in x of each engine's macros."""
+    columns = {}
+    for name, cell in design.cells.items():
+        master = masters.get(cell.master)
+        engine = re.match(r'g_engine\[(\d+)\]', name)
+        if master is None or master.kind != 'BLOCK' or not engine or cell.x is None:
+            continue
+        low, high = columns.get(int(engine.group(1)), (cell.x, cell.x + master.width))
+        columns[int(engine.group(1))] = (min(low, cell.x), max(high, cell.x + master.width))
+    return columns
+
+
+def column_shares(design, masters, rows, columns):
+    """Cells and area of each engine that lie within its own column."""
+    shares = {}
+    for name, cell in design.cells.items():
+        engine = re.match(r'g_engine\[(\d+)\]', rows[name])
+        if not engine or cell.x is None or int(engine.group(1)) not in columns:
+            continue
+        master = masters[cell.master]
+        low, high = columns[int(engine.group(1))]
+        entry = shares.setdefault(int(engine.group(1)), [0, 0, 0.0, 0.0])
+        area = master.width * master.height
+        entry[0] += 1
+        entry[2] += area
+        if low <= cell.x + master.width / 2 < high:
+            entry[1] += 1
+            entry[3] += area
+    return shares
+
+
+def print_columns(columns, shares):
+    print('\nEngines in their own columns, by the span of their macros in x')
+    print('%-10s %17s %8s %8s %8s %9s' % ('engine', 'column x um', 'cells', 'inside', 'share', 'of area'))
+    for engine in sorted(shares):
+        cells, inside, area, inside_area = shares[engine]
+        low, high = columns[engine]
+        print('%-10s %8.2f %8.2f %8d %8d %7.1f%% %8.1f%%' % (
+            'g_engine[%d]' % engine, low, high, cells, inside, 100.0 * inside / cells, 100.0 * inside_area / area))
+
+
+def wire_classes(design, masters, rows):
+    """Half perimeter of the nets, by the units that each net joins."""
+    sums = collections.Counter()
+    counts = collections.Counter()
+    for net, pins in design.nets.items():
+        engines = set()
+        shared = set()
+        clock = False
+        xs = []
+        ys = []
+        for inst, pin in pins:
+            if inst == 'PIN':
+                _, x, y = design.ports[pin.replace('\\', '')]
+                shared.add('ports')
+            else:
+                cell = design.cells.get(inst)
+                if cell is None or cell.x is None or flow_row(inst) in PHYSICAL_ROWS:
+                    continue
+                master = masters[cell.master]
+                x = cell.x + master.width / 2
+                y = cell.y + master.height / 2
+                clock = clock or pin in ('CLK', 'clk', 'GCLK')
+                engine = re.match(r'g_engine\[(\d+)\]', inst if rows[inst] == 'SRAM macros' else rows[inst])
+                if engine:
+                    engines.add(engine.group(1))
+                else:
+                    shared.add(rows[inst].split('.')[0].split()[0])
+            if x is not None:
+                xs.append(x)
+                ys.append(y)
+        if len(xs) < 2:
+            continue
+        if clock:
+            kind = 'clock pins'
+        elif len(engines) > 1:
+            kind = 'several engines'
+        elif engines and shared:
+            kind = 'an engine and shared logic'
+        elif engines:
+            kind = 'within one engine'
+        else:
+            kind = 'shared logic alone'
+        sums[kind] += max(xs) - min(xs) + max(ys) - min(ys)
+        counts[kind] += 1
+    return sums, counts
+
+
+def print_wire_classes(sums, counts):
+    total = sum(sums.values())
+    print('\nWire by the units that a net joins, half perimeter, buffers counted with the unit they serve')
+    print('%-28s %8s %12s %7s' % ('nets', 'count', 'um', 'share'))
+    for kind, wire in sums.most_common():
+        print('%-28s %8d %12.0f %6.1f%%' % (kind, counts[kind], wire, 100 * wire / total))
+    print('%-28s %8d %12.0f' % ('total', sum(counts.values()), total))
+
+
 def row_order(row):
     """Units first in the order of the data flow, then the flow's cells."""
     order = ['u_ingress', 'g_engine', 'u_egress.g_fifo', 'u_egress merge', 'u_egress.skid', 'u_egress.trk',
@@ -482,6 +580,12 @@ def main():
     rows, driver = attribute(design, masters, args.engine_units, args.buffers_by_unit)
     tallies = tally(design, masters, rows, args.band)
     print_tables(design, tallies, args.band)
+    columns = engine_columns(design, masters)
+    shares = column_shares(design, masters, rows, columns)
+    print_columns(columns, shares)
+    served = rows if args.buffers_by_unit else attribute(design, masters, False, True)[0]
+    sums, counts = wire_classes(design, masters, served)
+    print_wire_classes(sums, counts)
     if args.links:
         print_links(links(design, rows), args.links)
 
@@ -513,6 +617,10 @@ def main():
                       for row, entry in tallies.items()},
             'ports': {pattern: {port: [round(wire, 2), buffers] for port, wire, buffers in entries}
                       for pattern, entries in wires.items()},
+            'columns': {'g_engine[%d]' % engine: {'cells': entry[0], 'inside': entry[1], 'area': round(entry[2], 2),
+                                                  'inside_area': round(entry[3], 2)}
+                        for engine, entry in shares.items()},
+            'wire_classes': {kind: round(wire, 1) for kind, wire in sums.items()},
             'total_wire': round(sum(design.lengths.values()), 1) if design.lengths else None,
         }
         with open(args.json, 'w') as handle:
