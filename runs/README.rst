@@ -91,6 +91,15 @@ macros'.
      -
      - 0
      - 65,114
+   * - :doc:`floorplan_trials`, trial 2
+     - ``a992ce9``
+     - global route
+     - 0
+     - 0
+     - +4.6
+     - 69 edges
+     -
+     - 67,026
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
@@ -102,3 +111,6 @@ which counts port delays from the clock source.
 
 Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
 :doc:`signoff_3`, :doc:`signoff_4`. The RTL freeze and its outline are in :doc:`rtl_freeze`.
+The floorplan trials, which left the floorplan as it is, are in
+:doc:`floorplan_trials`. Its row in the table gives trial 2, the first of them
+to reach the global route with setup met.
