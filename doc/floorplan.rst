@@ -87,8 +87,41 @@ The bands are not held to their units, so the placer puts the logic where its
 wires pull it. The engine channels are too narrow for the engine logic, which
 spills into the bands. In the layout that ships, engines 2 and 3 place about
 four fifths of their cells in the south band, where engine logic takes 81% of
-the cell area and repair buffers another 14%. The six egress FIFOs and
-the merge settle where the engine buses meet, in the north half of the middle
+the cell area and repair buffers another 14%.
+
+The room that an engine needs follows from the placed layout of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Value
+     - Source
+   * - Engine cells with the repair buffers that serve them
+     - 5,140 to 5,270 um²
+     - placed layout, each engine
+   * - Room at the placement density of 0.66
+     - about 7,900 um²
+     - 5,200 / 0.66
+   * - Channel between the stacks
+     - 4,306 um²
+     - 25.2 × 170.88 um
+   * - Room left to find in the bands
+     - about 3,600 um²
+     - 65 of the column's 104 um of band depth
+
+An engine held to its own column therefore takes most of both bands in that
+column, and the ingress, egress and configuration logic is left with strips
+along the edges. Three designs of this kind were placed and routed globally
+(Floorplan trials): regions over the columns, the stream FIFOs placed with
+their engines, and an egress block under the middle columns. Each kept over
+99% of every engine's cells in its own column, but the engines' own wire did
+not shorten, the shared logic's wire doubled and the global route wire rose
+by 13% to 18% over release 1.0, with more overflow. The bands are therefore
+left open and the placer divides them.
+
+The six egress FIFOs and the merge settle where the engine buses meet, in the north half of the middle
 columns near x 170 um, y 176 um, because six 144-bit words come in there and
 one 145-bit beat goes out. Placed beside the pins instead, they would draw all
 six buses across the die.
@@ -111,8 +144,9 @@ near y 200 um. A trial that held the APB slave beside its west pins dragged the
 crossing along, lengthened the placed wire by 5.8% and took 57 ps from the
 crossing's paths, while the APB ports keep about 3.6 ns of slack on the 10 ns
 clock either way. ``make placement-units`` gives each unit's cells and
-centroid, the south band's contents and the port wires, with a picture
-coloured by unit.
+centroid, the south band's contents, each engine's share of cells within its
+own column, the placed wire by the units that a net joins and the port wires,
+with a picture coloured by unit.
 
 .. image:: images/placement_units.png
    :alt: The placed layout coloured by unit
