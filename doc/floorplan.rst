@@ -100,7 +100,7 @@ The room that an engine needs follows from the placed layout of release 1.0.
      - Source
    * - Engine cells with the repair buffers that serve them
      - 5,140 to 5,270 um²
-     - placed layout, each engine
+     - ``placement_by_unit.py --buffers-by-unit``
    * - Room at the placement density of 0.66
      - about 7,900 um²
      - 5,200 / 0.66
