@@ -79,7 +79,7 @@ for the others it does not.
      - Placed wire (HPWL)
      - Global route wire
      - Overflow (gcell edges)
-     - Setup at global route
+     - Setup at global route, TNS
    * - Release 1.0
      - 38.2% (engine 3)
      - 80,876, 5,922 um²
@@ -95,7 +95,7 @@ for the others it does not.
      - 1,402,372 um
      - 2,147,512 um
      - 51
-     - +10.0 ps
+     - +10.0 ps, 0
    * - Trial 1
      - 99.9%
      - 97,096, 7,601 um²
@@ -111,7 +111,7 @@ for the others it does not.
      - 1,695,169 um
      - 2,458,921 um
      - 69
-     - +0.6 ps
+     - +0.6 ps, 0
    * - Trial 3
      - 99.7% (engine 0)
      - 69,185, 5,532 um²
@@ -119,7 +119,7 @@ for the others it does not.
      - 1,707,346 um
      - 2,442,970 um
      - 733
-     - −107.6 ps
+     - −107.6 ps, −43.0 ns
    * - Trial 4
      - 99.5% (engine 5)
      - 74,651, 6,138 um²
@@ -127,7 +127,7 @@ for the others it does not.
      - 1,781,178 um
      - 2,558,622 um
      - 57
-     - +5.2 ps
+     - +5.2 ps, 0
 
 The design area (standard cells and macros) at placement was 62,693 um² for
 release 1.0, 62,671 um² for the control and 64,436, 63,014, 62,767 and
