@@ -134,8 +134,8 @@ placement-units: place
 # The bench checks and the layout share no files, so the bench checks run in
 # the background and their log is shown once the layout's checks are done.
 ci:
-	@echo "ci: reference model"
-	$(MAKE) --no-print-directory model
+	@echo "ci: reference model and the unit bench of the fit arithmetic"
+	$(MAKE) --no-print-directory model arith
 	@echo "ci: design, bench, coverage and mutants in the background, log in build/ci-bench.log"
 	@mkdir -p build
 	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \
@@ -153,6 +153,7 @@ ci-layout:
 	$(MAKE) --no-print-directory early-placed
 	$(MAKE) --no-print-directory pnr-check
 	$(MAKE) --no-print-directory check-flow
+	$(MAKE) --no-print-directory cells-by-stage
 	@echo "ci: the final netlist's equivalence with the RTL, and the own layout checks"
 	$(MAKE) --no-print-directory pnr-equivalence
 	$(MAKE) --no-print-directory check-clock-layers check-vt-mix

@@ -6,7 +6,8 @@ set_wire_rc -clock -layer M5
 # Gather the root clock gates at the die centre
 # The root gates are the RTL's clock_gate wrappers on core_clk, one for each
 # engine and one each for ingress and egress. Gates that synthesis added for
-# register enables stay beside their registers. The centre falls between two
+# register enables, and those of the configuration crossing, stay beside their
+# registers. The centre falls between two
 # macro columns, so legalization moves the gates onto the nearest free rows.
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -15,7 +16,7 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set root_gates 0
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match *.u_icg [$inst getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^(g_engine\\?\[\d+\\?\]\.u_engine\.u_root_gate|u_ingress\.u_gate|u_egress\.u_gate)\.u_icg$} [$inst getName]]} {
     $inst setLocation $centre_x $centre_y
     incr root_gates
   }

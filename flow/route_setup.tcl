@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set removed {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [$master isSequential]} {
+  if {![string match CORE* [$master getType]] || [$inst isDoNotTouch] || [$master isSequential]} {
     continue
   }
   set outputs 0
