@@ -263,6 +263,7 @@ module ambiguity_solver
     .snapshot_answer(snapshot_answer),
     .core_clk(core_clk),
     .core_rst(core_rst),
+    .scan_en(scan_en),
     .apb_rst_core(apb_rst_core),
     .apply_allowed(apply_allowed),
     .config_set(config_set),

@@ -18,6 +18,7 @@ module config_sync
   // core side
   input  logic core_clk,
   input  logic core_rst,
+  input  logic scan_en,
   input  logic apb_rst_core,
   input  logic apply_allowed,
   output logic [CONFIG_W-1:0] config_set,
@@ -117,7 +118,15 @@ module config_sync
   // applied between events
   take_t take_state;
   logic staged;
+  logic staging_load;
+  logic config_load;
+  logic config_clock_enable;
+  logic staging_clk;
+  logic config_clk;
   logic [CONFIG_W-1:0] staging;
+
+  assign staging_load = take_state == TAKE_IDLE && commit_seen;
+  assign config_load = staged && apply_allowed;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -125,10 +134,8 @@ module config_sync
       commit_answer_core <= 1'b0;
       staged <= 1'b0;
       config_valid <= 1'b0;
-      config_set <= '0;
     end else begin
-      if (staged && apply_allowed) begin
-        config_set <= staging;
+      if (config_load) begin
         config_valid <= 1'b1;
         staged <= 1'b0;
       end
@@ -161,9 +168,35 @@ module config_sync
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (take_state == TAKE_IDLE && commit_seen) begin
-      staging <= committed_set;
+  // Clock the wide words only when they load. Their data or enable lies on a
+  // crossing's bounded path, where synthesis keeps an enable multiplexer and
+  // infers no gate, so the gates are placed here. The core reset opens the
+  // configuration gate, so that the reset reaches those flops.
+  assign config_clock_enable = core_rst | config_load;
+
+  clock_gate u_staging_gate (
+    .clk(core_clk),
+    .enable(staging_load),
+    .test_enable(scan_en),
+    .gated_clk(staging_clk)
+  );
+
+  clock_gate u_config_gate (
+    .clk(core_clk),
+    .enable(config_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging <= committed_set;
+  end
+
+  always_ff @(posedge config_clk) begin
+    if (core_rst) begin
+      config_set <= '0;
+    end else begin
+      config_set <= staging;
     end
   end
 
@@ -172,20 +205,41 @@ module config_sync
   // request raised before a short core reset can still be high when the core
   // leaves it, and the APB side has already ended that write with an error.
   logic snapshot_armed;
+  logic snapshot_load;
+  logic snapshot_clock_enable;
+  logic snapshot_clk;
+
+  assign snapshot_load = snapshot_seen && snapshot_armed && !snapshot_answer_core && frame_phase == 4'd0;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       snapshot_armed <= 1'b0;
       snapshot_answer_core <= 1'b0;
       snapshot_taken <= 1'b0;
-      snapshot <= '0;
     end else if (!snapshot_seen) begin
       snapshot_armed <= 1'b1;
       snapshot_answer_core <= 1'b0;
-    end else if (snapshot_armed && !snapshot_answer_core && frame_phase == 4'd0) begin
-      snapshot <= counters;
+    end else if (snapshot_load) begin
       snapshot_answer_core <= 1'b1;
       snapshot_taken <= 1'b1;
+    end
+  end
+
+  // Clock the snapshot words only when they load, and in reset
+  assign snapshot_clock_enable = core_rst | snapshot_load;
+
+  clock_gate u_snapshot_gate (
+    .clk(core_clk),
+    .enable(snapshot_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    if (core_rst) begin
+      snapshot <= '0;
+    end else begin
+      snapshot <= counters;
     end
   end
 
