@@ -14,8 +14,6 @@ module candidate_store
   output logic [CAND_W-1:0] write_word,
 
   // popped hit list
-  input  logic hold_en,
-  output logic [LAYERS*7-1:0] read_slots,
   output logic [CAND_W-1:0] held_word
 );
 
@@ -23,7 +21,7 @@ module candidate_store
   logic macro_we;
   logic [7:0] macro_address;
   logic [CAND_W-1:0] macro_rdata;
-  logic [CAND_W-1:0] read_word;
+  logic read_pending;
 
   // Register the request
   always_ff @(posedge clk) begin
@@ -51,17 +49,20 @@ module candidate_store
     .rdata(macro_rdata)
   );
 
-  // Capture and hold the read word
+  // Capture the read word and hold it until the next read. Only a pop reads
+  // this store, so the capture flops also serve as the popped hit list.
   always_ff @(posedge clk) begin
-    read_word <= macro_rdata;
-  end
-
-  always_ff @(posedge clk) begin
-    if (hold_en) begin
-      held_word <= read_word;
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= macro_ce & ~macro_we;
     end
   end
 
-  assign read_slots = read_word[LAYERS*7-1:0];
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      held_word <= macro_rdata;
+    end
+  end
 
 endmodule

@@ -44,8 +44,6 @@ module engine_control
   output logic [7:0] list_request_address,
   output logic [CAND_W-1:0] list_request_word,
   input  logic [CAND_W-1:0] list_write_word,
-  output logic list_hold_en,
-  input  logic [LAYERS*7-1:0] list_read_slots,
   input  logic [CAND_W-1:0] list_held_word,
 
   // fit store
@@ -58,7 +56,6 @@ module engine_control
   input  logic [7:0] fit_store_address,
   output logic fit_stage_en,
   output logic [1:0] fit_score_slot,
-  output logic fit_hold_en,
   input  logic [7:0] fit_read_next,
   input  logic fit_read_next_valid,
 
@@ -177,7 +174,6 @@ module engine_control
   logic resolve_access;
   logic resolve_write;
   logic [1:0] resolve_layer;
-  logic slots_from_read;
 
   logic entry_valid;
   logic line_valid [ARITHMETIC_LATENCY];
@@ -337,10 +333,8 @@ module engine_control
 
   assign frame_start_en = resolve_start;
 
-  // Unlink and hold the popped words at cycle 3
+  // Unlink the popped candidate at cycle 3
   assign unlink_en = pop_valid && frame_phase == 4'd3;
-  assign list_hold_en = unlink_en;
-  assign fit_hold_en = unlink_en;
 
   // Decide at cycle 9
   always_comb begin
@@ -389,11 +383,9 @@ module engine_control
     if (clear) begin
       resolve_access <= 1'b0;
       resolve_write <= 1'b0;
-      slots_from_read <= 1'b0;
     end else begin
       resolve_access <= resolve_read_next | bump_next;
       resolve_write <= bump_next;
-      slots_from_read <= pop_valid && frame_phase == 4'd2;
     end
   end
 
@@ -401,8 +393,7 @@ module engine_control
     resolve_layer <= bump_next ? frame_phase[1:0] + 2'd3 : frame_phase[1:0] + 2'd2;
   end
 
-  // The hit list is in the capture flops only in cycle 3, so its slots go
-  // straight to the bank addresses there.
+  // Address the banks from the loaded beat or the popped hit list
   always_comb begin
     access_en = load_reading | resolve_access;
     access_write = resolve_write;
@@ -411,7 +402,7 @@ module engine_control
       access_slots = list_write_word[LAYERS*7-1:0];
     end else begin
       access_layer = resolve_layer;
-      access_slots = slots_from_read ? list_read_slots : list_held_word[LAYERS*7-1:0];
+      access_slots = list_held_word[LAYERS*7-1:0];
     end
   end
 

@@ -31,7 +31,6 @@ module fit_store
   output logic [LAYERS-1:0] score_kept_mask,
 
   // popped record
-  input  logic hold_en,
   output logic [7:0] read_next,
   output logic read_next_valid,
   output logic [3:0] held_count,
@@ -65,10 +64,10 @@ module fit_store
   logic [FIT_WORD_W-1:0] z_wdata;
   logic [FIT_WORD_W-1:0] y_rdata;
   logic [FIT_WORD_W-1:0] z_rdata;
+  logic y_read_pending;
+  logic z_read_pending;
   logic [FIT_WORD_W-1:0] read_y;
   logic [FIT_WORD_W-1:0] read_z;
-  logic [FIT_WORD_W-1:0] held_y;
-  logic [SXY_W+SY_W-1:0] held_z_sums;
 
   // Stage fitted candidates
   always_ff @(posedge clk) begin
@@ -94,7 +93,7 @@ module fit_store
     store_count = 4'(staged[store_slot].count - 5'd1);
     word_y = {store_count, store_score, staged[store_slot].sxy, staged[store_slot].sy};
     if (relink_en) begin
-      word_z = {7'd0, link_next_valid, link_next, held_z_sums};
+      word_z = {7'd0, link_next_valid, link_next, read_z[SXY_W+SY_W-1:0]};
     end else begin
       word_z = {7'd0, link_next_valid, link_next, staged[store_slot].sxz, staged[store_slot].sz};
     end
@@ -139,26 +138,37 @@ module fit_store
     .rdata(z_rdata)
   );
 
-  // Capture and hold the read words
+  // Capture the read words and hold them until the next read. Only a pop
+  // reads these stores, so the capture flops also serve as the popped record.
   always_ff @(posedge clk) begin
-    read_y <= y_rdata;
-    read_z <= z_rdata;
+    if (rst) begin
+      y_read_pending <= 1'b0;
+      z_read_pending <= 1'b0;
+    end else begin
+      y_read_pending <= y_ce & ~y_we;
+      z_read_pending <= z_ce & ~z_we;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (hold_en) begin
-      held_y <= read_y;
-      held_z_sums <= read_z[SXY_W+SY_W-1:0];
+    if (y_read_pending) begin
+      read_y <= y_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (z_read_pending) begin
+      read_z <= z_rdata;
     end
   end
 
   assign read_next = read_z[55:48];
   assign read_next_valid = read_z[56];
-  assign held_count = held_y[63:60];
-  assign held_score = held_y[59:48];
-  assign held_sxy = held_y[47:20];
-  assign held_sy = held_y[19:0];
-  assign held_sxz = held_z_sums[47:20];
-  assign held_sz = held_z_sums[19:0];
+  assign held_count = read_y[63:60];
+  assign held_score = read_y[59:48];
+  assign held_sxy = read_y[47:20];
+  assign held_sy = read_y[19:0];
+  assign held_sxz = read_z[47:20];
+  assign held_sz = read_z[19:0];
 
 endmodule

@@ -59,8 +59,6 @@ module sector_engine
   logic [7:0] list_request_address;
   logic [CAND_W-1:0] list_request_word;
   logic [CAND_W-1:0] list_write_word;
-  logic list_hold_en;
-  logic [LAYERS*7-1:0] list_read_slots;
   logic [CAND_W-1:0] list_held_word;
 
   logic fit_read_en;
@@ -72,7 +70,6 @@ module sector_engine
   logic [7:0] fit_store_address;
   logic fit_stage_en;
   logic [1:0] fit_score_slot;
-  logic fit_hold_en;
   logic [7:0] read_next;
   logic read_next_valid;
   logic [3:0] held_count;
@@ -218,8 +215,6 @@ module sector_engine
     .list_request_address(list_request_address),
     .list_request_word(list_request_word),
     .list_write_word(list_write_word),
-    .list_hold_en(list_hold_en),
-    .list_read_slots(list_read_slots),
     .list_held_word(list_held_word),
     .fit_read_en(fit_read_en),
     .fit_relink_en(fit_relink_en),
@@ -230,7 +225,6 @@ module sector_engine
     .fit_store_address(fit_store_address),
     .fit_stage_en(fit_stage_en),
     .fit_score_slot(fit_score_slot),
-    .fit_hold_en(fit_hold_en),
     .fit_read_next(read_next),
     .fit_read_next_valid(read_next_valid),
     .access_en(access_en),
@@ -292,8 +286,6 @@ module sector_engine
     .request_address(list_request_address),
     .request_word(list_request_word),
     .write_word(list_write_word),
-    .hold_en(list_hold_en),
-    .read_slots(list_read_slots),
     .held_word(list_held_word)
   );
 
@@ -321,7 +313,6 @@ module sector_engine
     .score_slot(fit_score_slot),
     .score_count(score_count),
     .score_kept_mask(score_kept_mask),
-    .hold_en(fit_hold_en),
     .read_next(read_next),
     .read_next_valid(read_next_valid),
     .held_count(held_count),
@@ -332,7 +323,7 @@ module sector_engine
     .held_sxz(held_sxz)
   );
 
-  // Tracks leave from the hold registers of the popped words
+  // Tracks leave from the capture registers of the popped words
   assign trk_data = list_held_word;
   assign trk_user = {held_count, held_score};
 
