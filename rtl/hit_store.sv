@@ -40,7 +40,7 @@ module hit_store
   logic [3:0][HIT_WORD_W-1:0] macro_wdata;
   logic [3:0][HIT_WORD_W-1:0] macro_rdata;
   logic [3:0][HIT_WORD_W-1:0] captured;
-  logic [3:0][HIT_WORD_W-1:0] kept_word [4];
+  logic [2:0][HIT_WORD_W-1:0] kept_word [4];
   logic keep_shift;
   logic read_issued;
   logic [1:0] layer_issued;
@@ -104,9 +104,14 @@ module hit_store
     );
   end
 
-  // Capture the read data
+  // Capture the read data of each bank, and hold it until the bank's next
+  // read
   always_ff @(posedge clk) begin
-    captured <= macro_rdata;
+    for (int b = 0; b < 4; b++) begin
+      if (read_issued && valid_issued[b]) begin
+        captured[b] <= macro_rdata[b];
+      end
+    end
   end
 
   // Track reads to their capture
@@ -146,13 +151,15 @@ module hit_store
     end
   end
 
-  // Keep read words in layer order for the bump, which takes them back out
-  assign keep_shift = (hit_read & keep_en) | (access_en & access_write);
+  // Keep read words in layer order for the bump, which takes them back out.
+  // The word of layer 4b+3 stays in its capture flops, since no bank is read
+  // again before the bump has written it.
+  assign keep_shift = (hit_read & keep_en & hit_layer != 2'd3) | (access_en & access_write);
 
   always_ff @(posedge clk) begin
     if (keep_shift) begin
       for (int b = 0; b < 4; b++) begin
-        kept_word[b] <= {captured[b], kept_word[b][3:1]};
+        kept_word[b] <= {captured[b], kept_word[b][2:1]};
       end
     end
   end
