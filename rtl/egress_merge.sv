@@ -33,6 +33,7 @@ module egress_merge
 
   localparam int WORD_W = CAND_W + TUSER_W;
   localparam int BEAT_W = WORD_W + 1;
+  localparam int KEEP_W = CAND_W - 4;
 
   // Root clock gate
   logic gate_enable;
@@ -51,23 +52,30 @@ module egress_merge
   );
 
   // Track FIFOs
+  // A FIFO keeps the score, count, slots and ID. Its tracks carry its own
+  // engine's sector, and the event's parity, which stays still until the
+  // trailer, and so until every FIFO has drained.
   logic [ENGINES-1:0] fifo_pop;
   logic [ENGINES-1:0][WORD_W-1:0] fifo_word;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_fifo
+    logic [KEEP_W-1:0] kept;
+
     small_fifo #(
-      .WIDTH(WORD_W),
+      .WIDTH(TUSER_W + KEEP_W),
       .DEPTH(4)
     ) u_fifo (
       .clk(gated_clk),
       .rst(rst),
       .push(trk_valid[e]),
-      .push_data({trk_user[e], trk_data[e]}),
+      .push_data({trk_user[e], trk_data[e][KEEP_W-1:0]}),
       .pop(fifo_pop[e]),
-      .pop_data(fifo_word[e]),
+      .pop_data({fifo_word[e][WORD_W-1:CAND_W], kept}),
       .empty(fifo_empty[e]),
       .full(trk_full[e])
     );
+
+    assign fifo_word[e][CAND_W-1:0] = {event_parity, 3'(e), kept};
   end
 
   // Pick the next engine round robin

@@ -19,7 +19,7 @@ module fit_store
   // fitted candidates waiting for their score, by slot
   input  logic stage_en,
   input  logic [1:0] stage_slot,
-  input  logic [7:0] stage_address,
+  input  logic [7:2] stage_address,
   input  logic [4:0] stage_count,
   input  logic [LAYERS-1:0] stage_kept_mask,
   input  logic [SY_W-1:0] stage_sy,
@@ -41,8 +41,10 @@ module fit_store
   output logic [SXY_W-1:0] held_sxz
 );
 
+  // A candidate's slot is the low two bits of its address, so a slot keeps
+  // only the upper six.
   typedef struct packed {
-    logic [7:0] address;
+    logic [7:2] address;
     logic [4:0] count;
     logic [LAYERS-1:0] kept_mask;
     logic [SY_W-1:0] sy;
@@ -54,14 +56,14 @@ module fit_store
   staged_t staged [4];
   logic [3:0] store_count;
   logic [FIT_WORD_W-1:0] word_y;
-  logic [FIT_WORD_W-1:0] word_z;
+  logic [56:0] word_z;
   logic y_ce;
   logic y_we;
   logic z_ce;
   logic z_we;
   logic [7:0] macro_address;
   logic [FIT_WORD_W-1:0] y_wdata;
-  logic [FIT_WORD_W-1:0] z_wdata;
+  logic [56:0] z_wdata;
   logic [FIT_WORD_W-1:0] y_rdata;
   logic [FIT_WORD_W-1:0] z_rdata;
   logic y_read_pending;
@@ -89,13 +91,13 @@ module fit_store
 
   // Build the record words
   always_comb begin
-    store_address = staged[store_slot].address;
+    store_address = {staged[store_slot].address, store_slot};
     store_count = 4'(staged[store_slot].count - 5'd1);
     word_y = {store_count, store_score, staged[store_slot].sxy, staged[store_slot].sy};
     if (relink_en) begin
-      word_z = {7'd0, link_next_valid, link_next, read_z[SXY_W+SY_W-1:0]};
+      word_z = {link_next_valid, link_next, read_z[SXY_W+SY_W-1:0]};
     end else begin
-      word_z = {7'd0, link_next_valid, link_next, staged[store_slot].sxz, staged[store_slot].sz};
+      word_z = {link_next_valid, link_next, staged[store_slot].sxz, staged[store_slot].sz};
     end
   end
 
@@ -134,7 +136,7 @@ module fit_store
     .ce(z_ce),
     .we(z_we),
     .addr(macro_address),
-    .wdata(z_wdata),
+    .wdata({7'd0, z_wdata}),
     .rdata(z_rdata)
   );
 

@@ -31,7 +31,7 @@ module hit_store
 
   logic [3:0] ingress_we;
   logic [7:0] ingress_address;
-  logic [HIT_WORD_W-1:0] ingress_word;
+  logic [31:0] ingress_word;
   logic [3:0] slot_valid;
   logic [3:0][5:0] slot_index;
   logic [3:0] macro_ce;
@@ -59,7 +59,7 @@ module hit_store
   always_ff @(posedge clk) begin
     if (hit_we) begin
       ingress_address <= hit_addr;
-      ingress_word <= {2'b00, hit_yz};
+      ingress_word <= hit_yz;
     end
   end
 
@@ -82,7 +82,7 @@ module hit_store
       macro_we[b] = ingress_we[b] | access_write;
       if (ingress_we[b]) begin
         macro_address[b] = ingress_address;
-        macro_wdata[b] = ingress_word;
+        macro_wdata[b] = {2'b00, ingress_word};
       end else begin
         macro_address[b] = {access_layer, slot_index[b]};
         macro_wdata[b] = kept_word[b][0];

@@ -57,7 +57,8 @@ module ingress_steer
 
   localparam int HIT_KEEP_W = 48;
   localparam int HIT_ENTRY_W = HIT_KEEP_W + 2;
-  localparam int CAND_ENTRY_W = CAND_W + 2;
+  localparam int CAND_ENTRY_W = CAND_W + 1;
+  localparam int CAND_KEEP_W = CAND_W - 4;
   localparam int SETTLE_CYCLES = 4;
 
   phase_t phase;
@@ -168,7 +169,7 @@ module ingress_steer
     .open_next(phase_next == CAND_PHASE),
     .in_valid(cand_tvalid),
     .in_ready(cand_tready),
-    .in_data({cand_stale, cand_tlast, cand_tdata}),
+    .in_data({cand_stale, cand_tlast, cand_tdata[CAND_W-2:0]}),
     .out_valid(cand_out_valid),
     .out_pop(cand_out_pop),
     .out_data(cand_out)
@@ -285,23 +286,28 @@ module ingress_steer
   end
 
   // Candidate FIFOs
+  // A FIFO keeps only the slots and the ID. Its candidates carry its own
+  // sector, and the event's parity, which stays still from the event's first
+  // hit until its trailer has been taken.
   for (genvar e = 0; e < ENGINES; e++) begin : g_fifo
     logic fifo_pop_empty;
+    logic [CAND_KEEP_W-1:0] fifo_pop_data;
 
     small_fifo #(
-      .WIDTH(CAND_W),
+      .WIDTH(CAND_KEEP_W),
       .DEPTH(4)
     ) u_fifo (
       .clk(gated_clk),
       .rst(rst),
       .push(cand_push && 32'(cand_sector) == e),
-      .push_data(cand_out[CAND_W-1:0]),
+      .push_data(cand_out[CAND_KEEP_W-1:0]),
       .pop(cand_pop[e]),
-      .pop_data(cand_data[e]),
+      .pop_data(fifo_pop_data),
       .empty(fifo_pop_empty),
       .full(fifo_full[e])
     );
 
+    assign cand_data[e] = {event_parity, 3'(e), fifo_pop_data};
     assign fifo_empty[e] = fifo_pop_empty;
     assign cand_valid[e] = !fifo_pop_empty;
   end

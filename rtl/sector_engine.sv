@@ -303,7 +303,7 @@ module sector_engine
     .store_address(fit_store_address),
     .stage_en(fit_stage_en),
     .stage_slot(fit_tag[1:0]),
-    .stage_address(fit_tag[7:0]),
+    .stage_address(fit_tag[7:2]),
     .stage_count(n),
     .stage_kept_mask(kept_mask),
     .stage_sy(sy),
