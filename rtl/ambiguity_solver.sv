@@ -122,7 +122,7 @@ module ambiguity_solver
   logic [ENGINES-1:0][7:0] hit_addr;
   logic [ENGINES-1:0][31:0] hit_yz;
   logic [ENGINES-1:0] cand_valid;
-  logic [ENGINES-1:0][CAND_W-1:0] cand_data;
+  logic [ENGINES-1:0][LIST_W-1:0] cand_data;
   logic [ENGINES-1:0] cand_pop;
   logic [COUNT_W-1:0] bad_hits;
   logic [COUNT_W-1:0] bad_cands;
@@ -167,7 +167,7 @@ module ambiguity_solver
   // Sector engines
   logic [CONFIG_W-1:0] config_set;
   logic [ENGINES-1:0] trk_valid;
-  logic [ENGINES-1:0][CAND_W-1:0] trk_data;
+  logic [ENGINES-1:0][LIST_W-1:0] trk_data;
   logic [ENGINES-1:0][TUSER_W-1:0] trk_user;
   logic [ENGINES-1:0] trk_full;
   logic [ENGINES-1:0] done;

@@ -10,6 +10,9 @@ package as_pkg;
   localparam int LAYERS = 16;
   localparam int SLOTS_PER_ENGINE = 256;
 
+  // candidate bits that an engine keeps, the slots and the ID
+  localparam int LIST_W = CAND_W - 4;
+
   // configuration set
   localparam int RADIUS_W = 8;
   localparam int CONFIG_W = 5 + 2 + 8 + 8 + 8 + LAYERS * RADIUS_W;

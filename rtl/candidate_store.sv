@@ -10,18 +10,23 @@ module candidate_store
   input  logic request_access,
   input  logic request_write,
   input  logic [7:0] request_address,
-  input  logic [CAND_W-1:0] request_word,
-  output logic [CAND_W-1:0] write_word,
+  input  logic [LIST_W-1:0] request_word,
+  output logic [LIST_W-1:0] write_word,
 
   // popped hit list
-  output logic [CAND_W-1:0] held_word
+  output logic [LIST_W-1:0] held_word
 );
 
   logic macro_ce;
   logic macro_we;
   logic [7:0] macro_address;
-  logic [CAND_W-1:0] macro_rdata;
+  logic [CAND_W-1:0] macro_wdata;
   logic read_pending;
+
+  // The store's top four bits, sector and parity, are written 0 and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CAND_W-1:0] macro_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Register the request
   always_ff @(posedge clk) begin
@@ -40,12 +45,14 @@ module candidate_store
     end
   end
 
+  assign macro_wdata = {4'b0000, write_word};
+
   sram_256x128 u_lists (
     .clk(clk),
     .ce(macro_ce),
     .we(macro_we),
     .addr(macro_address),
-    .wdata(write_word),
+    .wdata(macro_wdata),
     .rdata(macro_rdata)
   );
 
@@ -61,7 +68,7 @@ module candidate_store
 
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      held_word <= macro_rdata;
+      held_word <= macro_rdata[LIST_W-1:0];
     end
   end
 

@@ -18,7 +18,7 @@ module egress_merge
 
   // engines
   input  logic [ENGINES-1:0] trk_valid,
-  input  logic [ENGINES-1:0][CAND_W-1:0] trk_data,
+  input  logic [ENGINES-1:0][LIST_W-1:0] trk_data,
   input  logic [ENGINES-1:0][TUSER_W-1:0] trk_user,
   output logic [ENGINES-1:0] trk_full,
   input  logic [ENGINES-1:0] done,
@@ -33,7 +33,6 @@ module egress_merge
 
   localparam int WORD_W = CAND_W + TUSER_W;
   localparam int BEAT_W = WORD_W + 1;
-  localparam int KEEP_W = CAND_W - 4;
 
   // Root clock gate
   logic gate_enable;
@@ -53,22 +52,22 @@ module egress_merge
 
   // Track FIFOs
   // A FIFO keeps the score, count, slots and ID. Its tracks carry its own
-  // engine's sector, and the event's parity, which stays still until the
-  // trailer, and so until every FIFO has drained.
+  // engine's sector, and the event's parity, which stays still from the
+  // event's first hit until the trailer, and so until every FIFO has drained.
   logic [ENGINES-1:0] fifo_pop;
   logic [ENGINES-1:0][WORD_W-1:0] fifo_word;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_fifo
-    logic [KEEP_W-1:0] kept;
+    logic [LIST_W-1:0] kept;
 
     small_fifo #(
-      .WIDTH(TUSER_W + KEEP_W),
+      .WIDTH(TUSER_W + LIST_W),
       .DEPTH(4)
     ) u_fifo (
       .clk(gated_clk),
       .rst(rst),
       .push(trk_valid[e]),
-      .push_data({trk_user[e], trk_data[e][KEEP_W-1:0]}),
+      .push_data({trk_user[e], trk_data[e]}),
       .pop(fifo_pop[e]),
       .pop_data({fifo_word[e][WORD_W-1:CAND_W], kept}),
       .empty(fifo_empty[e]),

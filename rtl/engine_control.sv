@@ -17,7 +17,7 @@ module engine_control
 
   // candidate FIFO
   input  logic cand_valid,
-  input  logic [CAND_W-1:0] cand_data,
+  input  logic [LIST_W-1:0] cand_data,
   output logic cand_pop,
   input  logic cands_done,
   output logic done,
@@ -42,9 +42,9 @@ module engine_control
   output logic list_request_access,
   output logic list_request_write,
   output logic [7:0] list_request_address,
-  output logic [CAND_W-1:0] list_request_word,
-  input  logic [CAND_W-1:0] list_write_word,
-  input  logic [CAND_W-1:0] list_held_word,
+  output logic [LIST_W-1:0] list_request_word,
+  input  logic [LIST_W-1:0] list_write_word,
+  input  logic [LIST_W-1:0] list_held_word,
 
   // fit store
   output logic fit_read_en,
@@ -167,7 +167,7 @@ module engine_control
   logic strip_now;
   logic accept_kept;
   logic strip_kept;
-  logic [CAND_W-1:0] stripped_word;
+  logic [LIST_W-1:0] stripped_word;
 
   logic resolve_read_next;
   logic bump_next;
@@ -342,7 +342,7 @@ module engine_control
       popped_valid_mask[l] = list_held_word[7*l + 6];
       stripped_word[7*l +: 7] = shared_mask[l] ? 7'd0 : list_held_word[7*l +: 7];
     end
-    stripped_word[CAND_W-1:LAYERS*7] = list_held_word[CAND_W-1:LAYERS*7];
+    stripped_word[LIST_W-1:LAYERS*7] = list_held_word[LIST_W-1:LAYERS*7];
   end
 
   assign kept_mask = popped_valid_mask & ~shared_mask;

@@ -38,7 +38,7 @@ module ingress_steer
   output logic [ENGINES-1:0][7:0] hit_addr,
   output logic [ENGINES-1:0][31:0] hit_yz,
   output logic [ENGINES-1:0] cand_valid,
-  output logic [ENGINES-1:0][CAND_W-1:0] cand_data,
+  output logic [ENGINES-1:0][LIST_W-1:0] cand_data,
   input  logic [ENGINES-1:0] cand_pop,
 
   // counters
@@ -58,7 +58,6 @@ module ingress_steer
   localparam int HIT_KEEP_W = 48;
   localparam int HIT_ENTRY_W = HIT_KEEP_W + 2;
   localparam int CAND_ENTRY_W = CAND_W + 1;
-  localparam int CAND_KEEP_W = CAND_W - 4;
   localparam int SETTLE_CYCLES = 4;
 
   phase_t phase;
@@ -286,28 +285,25 @@ module ingress_steer
   end
 
   // Candidate FIFOs
-  // A FIFO keeps only the slots and the ID. Its candidates carry its own
-  // sector, and the event's parity, which stays still from the event's first
-  // hit until its trailer has been taken.
+  // The engines keep only the slots and the ID. A FIFO's candidates carry its
+  // own sector, and the egress adds it and the event's parity to the tracks.
   for (genvar e = 0; e < ENGINES; e++) begin : g_fifo
     logic fifo_pop_empty;
-    logic [CAND_KEEP_W-1:0] fifo_pop_data;
 
     small_fifo #(
-      .WIDTH(CAND_KEEP_W),
+      .WIDTH(LIST_W),
       .DEPTH(4)
     ) u_fifo (
       .clk(gated_clk),
       .rst(rst),
       .push(cand_push && 32'(cand_sector) == e),
-      .push_data(cand_out[CAND_KEEP_W-1:0]),
+      .push_data(cand_out[LIST_W-1:0]),
       .pop(cand_pop[e]),
-      .pop_data(fifo_pop_data),
+      .pop_data(cand_data[e]),
       .empty(fifo_pop_empty),
       .full(fifo_full[e])
     );
 
-    assign cand_data[e] = {event_parity, 3'(e), fifo_pop_data};
     assign fifo_empty[e] = fifo_pop_empty;
     assign cand_valid[e] = !fifo_pop_empty;
   end

@@ -15,14 +15,14 @@ module sector_engine
   input  logic [7:0] hit_addr,
   input  logic [31:0] hit_yz,
   input  logic cand_valid,
-  input  logic [CAND_W-1:0] cand_data,
+  input  logic [LIST_W-1:0] cand_data,
   output logic cand_pop,
   input  logic cands_done,
   output logic done,
   input  logic event_end,
   input  logic trk_full,
   output logic trk_valid,
-  output logic [CAND_W-1:0] trk_data,
+  output logic [LIST_W-1:0] trk_data,
   output logic [TUSER_W-1:0] trk_user,
   output logic [8*COUNT_W-1:0] counters,
   output logic [7:0] max_loop
@@ -57,9 +57,9 @@ module sector_engine
   logic list_request_access;
   logic list_request_write;
   logic [7:0] list_request_address;
-  logic [CAND_W-1:0] list_request_word;
-  logic [CAND_W-1:0] list_write_word;
-  logic [CAND_W-1:0] list_held_word;
+  logic [LIST_W-1:0] list_request_word;
+  logic [LIST_W-1:0] list_write_word;
+  logic [LIST_W-1:0] list_held_word;
 
   logic fit_read_en;
   logic fit_relink_en;
