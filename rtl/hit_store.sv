@@ -5,7 +5,7 @@ module hit_store
   input  logic clk,
   input  logic rst,
 
-  // writes from the ingress
+  // writes from the ingress, registered there
   input  logic hit_we,
   input  logic [1:0] hit_bank,
   input  logic [7:0] hit_addr,
@@ -30,8 +30,6 @@ module hit_store
 );
 
   logic [3:0] ingress_we;
-  logic [7:0] ingress_address;
-  logic [31:0] ingress_word;
   logic [3:0] slot_valid;
   logic [3:0][5:0] slot_index;
   logic [3:0] macro_ce;
@@ -47,19 +45,11 @@ module hit_store
   logic [3:0] valid_issued;
   logic [3:0] valid_captured;
 
-  // Register the ingress writes
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ingress_we <= '0;
-    end else begin
-      ingress_we <= hit_we ? 4'(1 << hit_bank) : 4'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (hit_we) begin
-      ingress_address <= hit_addr;
-      ingress_word <= hit_yz;
+  // Write ingress hits straight from the ingress's own registers for this
+  // engine
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      ingress_we[b] = hit_we && hit_bank == 2'(b);
     end
   end
 
@@ -81,8 +71,8 @@ module hit_store
       macro_ce[b] = ingress_we[b] | (access_en & slot_valid[b]);
       macro_we[b] = ingress_we[b] | access_write;
       if (ingress_we[b]) begin
-        macro_address[b] = ingress_address;
-        macro_wdata[b] = {2'b00, ingress_word};
+        macro_address[b] = hit_addr;
+        macro_wdata[b] = {2'b00, hit_yz};
       end else begin
         macro_address[b] = {access_layer, slot_index[b]};
         macro_wdata[b] = kept_word[b][0];
