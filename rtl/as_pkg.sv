@@ -28,9 +28,9 @@ package as_pkg;
   localparam int BUCKET_W = 6;
 
   // pipeline depths of the arithmetic units, in cycles from input to output
-  localparam int TERM_LATENCY = 2;
+  localparam int TERM_LATENCY = 1;
   localparam int SOLVER_LATENCY = 5;
-  localparam int SCORER_LATENCY = 8;
+  localparam int SCORER_LATENCY = 9;
 
   // counters
   localparam int COUNT_W = 16;

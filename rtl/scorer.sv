@@ -156,12 +156,16 @@ module scorer (
     end
   end
 
-  // Delay to the scorer latency
+  // Delay to the scorer latency. The term units take the hit one cycle
+  // earlier than the scorer's last stage, so that the score still reaches the
+  // engine in its slot.
   logic start_5;
   logic [15:0] chi_6;
   logic [11:0] score_6;
-  logic [15:0] chi_n;
-  logic [11:0] score_n;
+  logic [15:0] chi_7_n;
+  logic [11:0] score_7_n;
+  logic [15:0] chi_8;
+  logic [11:0] score_8;
 
   always_ff @(posedge clk) begin
     start_5 <= start_4;
@@ -175,12 +179,14 @@ module scorer (
   end
 
   always_ff @(posedge clk) begin
-    chi_n <= ~chi_6;
-    score_n <= ~score_6;
+    chi_7_n <= ~chi_6;
+    score_7_n <= ~score_6;
+    chi_8 <= ~chi_7_n;
+    score_8 <= ~score_7_n;
   end
 
-  assign chi = ~chi_n;
-  assign score = ~score_n;
+  assign chi = chi_8;
+  assign score = score_8;
   assign bucket = score[11:6];
 
 endmodule

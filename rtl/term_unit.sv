@@ -14,21 +14,11 @@ module term_unit (
   output logic [31:0] zz
 );
 
-  logic [7:0] x_1;
-  logic signed [15:0] y_1;
-  logic signed [15:0] z_1;
-
-  // Register the hit
-  always_ff @(posedge clk) begin
-    x_1 <= x;
-    y_1 <= y;
-    z_1 <= z;
-  end
-
-  // Form the terms. A square is 0 or 1 modulo 4, so bit 1 is 0 and bit 0 is
-  // that of the operand, and a square of 16 signed bits is at most 2^30. Those
-  // bits get no flip-flops. The library's flip-flops have only an inverted
-  // output, so the hit passes on inverted and needs no inverter.
+  // Form the terms straight from the hit store's capture flops. A square is
+  // 0 or 1 modulo 4, so bit 1 is 0 and bit 0 is that of the operand, and a
+  // square of 16 signed bits is at most 2^30. Those bits get no flip-flops.
+  // The library's flip-flops have only an inverted output, so the hit passes
+  // on inverted and needs no inverter.
   logic signed [8:0] radius;
   logic [15:0] xx_square;
   logic [31:0] yy_square;
@@ -40,18 +30,18 @@ module term_unit (
   logic [15:0] y_out_n;
   logic [15:0] z_out_n;
 
-  assign radius = {1'b0, x_1};
-  assign xx_square = x_1 * x_1;
-  assign yy_square = y_1 * y_1;
-  assign zz_square = z_1 * z_1;
+  assign radius = {1'b0, x};
+  assign xx_square = x * x;
+  assign yy_square = y * y;
+  assign zz_square = z * z;
 
   always_ff @(posedge clk) begin
-    x_out_n <= ~x_1;
-    y_out_n <= ~y_1;
-    z_out_n <= ~z_1;
+    x_out_n <= ~x;
+    y_out_n <= ~y;
+    z_out_n <= ~z;
     xx_2 <= xx_square[15:2];
-    xy <= radius * y_1;
-    xz <= radius * z_1;
+    xy <= radius * y;
+    xz <= radius * z;
     yy_2 <= yy_square[30:2];
     zz_2 <= zz_square[30:2];
   end
