@@ -161,13 +161,21 @@ module egress_merge
   end
 
   // Let trk_tready select only the load of the output register, since it
-  // arrives late and fans out to every output bit. The skid follows the
-  // push while it is empty.
+  // arrives late and fans out to every output bit. The data bits load only
+  // with a beat, so that they stay clocked off while no track leaves. The
+  // skid takes every push, which only comes while it is empty.
+  logic beat_next;
+
+  assign beat_next = skid_valid || push;
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      {trk_tlast, trk_tuser, trk_tdata} <= next_beat;
+      trk_tlast <= next_beat[BEAT_W-1];
     end
-    if (!skid_valid) begin
+    if (advance && beat_next) begin
+      {trk_tuser, trk_tdata} <= next_beat[WORD_W-1:0];
+    end
+    if (push) begin
       skid_beat <= push_beat;
     end
   end

@@ -14,12 +14,10 @@ module frame_timer (
   // does not fit one cycle at the slow corner.
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_phase <= 4'd0;
       cycles_low <= 16'd0;
       cycles_high <= 16'd0;
       low_wraps <= 1'b0;
     end else begin
-      frame_phase <= frame_phase + 4'd1;
       cycles_low <= cycles_low + 16'd1;
       low_wraps <= cycles_low == 16'hFFFE;
       if (low_wraps) begin
@@ -28,6 +26,8 @@ module frame_timer (
     end
   end
 
+  // The frame phase counts with the cycle counter from the same reset
+  assign frame_phase = cycles_low[3:0];
   assign cycles = {cycles_high, cycles_low};
 
 endmodule
