@@ -161,21 +161,23 @@ module egress_merge
   end
 
   // Let trk_tready select only the load of the output register, since it
-  // arrives late and fans out to every output bit. The data bits load only
-  // with a beat, so that they stay clocked off while no track leaves. The
-  // skid takes every push, which only comes while it is empty.
-  logic beat_next;
+  // arrives late and fans out to every output bit. The skid follows the
+  // push while it is empty. A push comes only while the root gate's enable
+  // is up, so the data bits and the skid load only then or with a beat in
+  // the skid, and stay clocked off between events. Their enables are kept
+  // to flops, since synthesis infers no gate for a late enable.
+  logic beat_possible;
 
-  assign beat_next = skid_valid || push;
+  assign beat_possible = skid_valid || gate_enable;
 
   always_ff @(posedge clk) begin
     if (advance) begin
       trk_tlast <= next_beat[BEAT_W-1];
     end
-    if (advance && beat_next) begin
+    if (advance && beat_possible) begin
       {trk_tuser, trk_tdata} <= next_beat[WORD_W-1:0];
     end
-    if (push) begin
+    if (!skid_valid && gate_enable) begin
       skid_beat <= push_beat;
     end
   end
