@@ -125,7 +125,9 @@ Stored words
      - Word
    * - hit lists
      - ``fakeram_256x128``
-     - The candidate beat as received, stripped slots cleared.
+     - ``[123:0]`` the slots and ID of the candidate beat as received,
+       stripped slots cleared, ``[127:124]`` 0. The egress adds the sector
+       and parity to each track.
    * - fit y
      - ``fakeram_256x64``
      - ``[19:0]`` Sy (signed), ``[47:20]`` Sxy (signed), ``[59:48]`` score,
@@ -141,6 +143,9 @@ Stored words
 A candidate's store address is its load order within the event and engine, 0 to
 255. The macros have one port and no write mask, and a read gives its data one
 cycle after the address, which a flip-flop captures at the end of that cycle.
+The capture flops of the hit-list and fit stores, and of each hit bank, load
+only in the cycle after a read of their macro, and hold the word until the
+next read.
 
 Fit arithmetic
 --------------
@@ -495,6 +500,256 @@ Layout adds repair, hold, clock tree and port buffers on top, so the final
 netlist holds about 1.5 times the synthesized cell count. ``make
 size-by-unit`` prints both netlists.
 
+The table above is the netlist of release 1.0. Release 1.1 removes the
+registers that the frame schedule does not need, unit by unit as below, and
+brings the block to 36,152 registers (next section).
+
+Registers of the large units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each table below gives the register groups of one unit of over 2,000
+registers in release 1.0, for one instance unless the unit is counted whole,
+with the frame cycle in which each is read. A group goes when the schedule can
+do without it: a word that the SRAM's capture flops can hold instead, a bit
+that is constant or follows from another, or a copy of a register one cycle
+later. The frame schedule, the push slots, the rescore loop of 28 cycles and
+the FIFO depth of 4 stay as they are. The counts are those of ``make
+size-by-unit-synth`` before and after the change.
+
+.. list-table:: ``fit_store``, 873 registers in an engine in release 1.0, 748 now
+   :header-rows: 1
+   :widths: 20 10 36 34
+
+   * - Group
+     - Bits
+     - Holds, and when it is read
+     - Outcome
+   * - ``staged``
+     - 4 × 123
+     - Sums, count, kept mask and address of a fitted candidate from its
+       stage to its push, 14 cycles later, one slot for each of up to four
+       loads in flight. The kept mask and count are read 5 cycles after
+       the stage, the rest at the push.
+     - Kept. The address's low two bits are the slot itself and are no
+       longer stored (8 bits less).
+   * - ``y_wdata``, ``z_wdata``, ``macro_address``
+     - 64, 57, 8
+     - The registered request, read by the macros in the next cycle.
+     - Kept, since every SRAM input comes from a flop. The seven constant
+       bits of the fit z word lost their flops.
+   * - ``read_y``, ``read_z``
+     - 64, 57
+     - The words of the popped candidate, captured in cycle 3 and read
+       from cycle 3 (unlink, bank addresses) to cycle 10 (track, relink,
+       push score).
+     - Kept. They now load only after a read, and only a pop reads these
+       stores, so they hold the popped words to the next pop.
+   * - ``held_y``, ``held_z_sums``
+     - 64, 48
+     - A copy of the popped words, taken in cycle 3, read from cycle 4 to
+       the next pop.
+     - Removed. The capture flops hold the same words over the same cycles.
+
+.. list-table:: ``hit_store``, 756 registers in an engine in release 1.0, 574 now
+   :header-rows: 1
+   :widths: 20 10 36 34
+
+   * - Group
+     - Bits
+     - Holds, and when it is read
+     - Outcome
+   * - ``captured``
+     - 4 × 34
+     - The word read from each bank, read in cycles 5 to 8 by the usage
+       compare and the term units.
+     - Kept. Each bank's flops now load only after a read of that bank.
+   * - ``kept_word``
+     - 4 × 3 × 34
+     - The read words of layers 4b to 4b+2, written back with their usage
+       bumped in cycles 10 to 12.
+     - One place of four per bank removed. The word of layer 4b+3 stays in
+       ``captured`` until its bump in cycle 13, because no bank is read
+       again before then.
+   * - ``ingress_we``, ``ingress_address``, ``ingress_word``
+     - 4, 8, 34
+     - The ingress write, one cycle after the ingress's own register of the
+       same hit for this engine.
+     - Removed. The banks take the write from the ingress's register, one
+       cycle earlier, within the four cycles of settling before any load.
+   * - Read flags, layer, valid bits, ``shared_mask``
+     - 30
+     - The read in flight and the shared slots, read at the decision in
+       cycle 9.
+     - Kept.
+
+.. list-table:: ``candidate_store``, 394 registers in an engine in release 1.0, 259 now
+   :header-rows: 1
+   :widths: 20 10 36 34
+
+   * - Group
+     - Bits
+     - Holds, and when it is read
+     - Outcome
+   * - ``write_word``, ``macro_address``, control
+     - 124, 8, 3
+     - The registered request. In a load the word is also read for the
+       candidate's hit count and its four hit reads.
+     - Kept, without the sector and parity bits.
+   * - ``held_word`` (the capture flops)
+     - 124
+     - The popped hit list, captured in cycle 3 and read for the bank
+       addresses (cycles 3 to 6), the decision and strip (cycle 9) and the
+       track (cycle 10).
+     - Kept, loading only after a read, so that it holds the hit list to
+       the next pop.
+   * - Separate hold register of the hit list
+     - 128
+     - A copy of the capture flops from cycle 4 on.
+     - Removed, as in the fit store.
+
+.. list-table:: ``term_unit``, 200 registers each in release 1.0, 160 now
+   :header-rows: 1
+   :widths: 20 10 36 34
+
+   * - Group
+     - Bits
+     - Holds, and when it is read
+     - Outcome
+   * - ``x_1``, ``y_1``, ``z_1``
+     - 40
+     - The hit and its radius, one cycle after the hit store's capture
+       flops.
+     - Removed. The terms are formed straight from the capture flops. The
+       term latency falls from 2 to 1 and the scorer's last delay stage
+       grows by one cycle, so the score and every push arrive in the same
+       cycle as before.
+   * - Terms and the linear values
+     - 160
+     - Read by ``fit_accumulate`` in the next cycle.
+     - Kept.
+
+.. list-table:: ``fit_accumulate``, 481 registers in an engine in release 1.0, 459 now
+   :header-rows: 1
+   :widths: 20 10 36 34
+
+   * - Group
+     - Bits
+     - Holds, and when it is read
+     - Outcome
+   * - Flag and tag delay lines
+     - 22 a stage
+     - The hit flags and the candidate tag, lined up with the terms.
+     - One stage of two removed with the term units' input register.
+   * - Partial sums of four banks
+     - 207
+     - Read in the next cycle by the running sums.
+     - Kept. The four banks' terms do not add into the running sums within
+       one cycle.
+   * - Running sums, kept mask, tag
+     - 230
+     - Read by the solver in the cycle after the last layer.
+     - Kept.
+
+.. list-table:: ``fit_solver``, 554 registers in an engine
+   :header-rows: 1
+   :widths: 20 10 36 34
+
+   * - Group
+     - Bits
+     - Holds, and when it is read
+     - Outcome
+   * - Sums kept for the z pass
+     - 121
+     - The z sums, read one cycle after the y pass, because the running sums
+       change with the next candidate.
+     - Kept.
+   * - Pipeline of D, m, Q, P and N, and the reciprocal
+     - 433
+     - Each stage read in the next cycle, the y numerator held one cycle to
+       meet the z numerator.
+     - Kept. Every stage carries a product that needs its own cycle at
+       909 ps, and the unit bench checks both numerators.
+
+.. list-table:: ``bucket_queue``, 615 registers in an engine
+   :header-rows: 1
+   :widths: 20 10 36 34
+
+   * - Group
+     - Bits
+     - Holds, and when it is read
+     - Outcome
+   * - ``head``, ``occupied``
+     - 512, 64
+     - The queue itself: a head pointer and a flag for each of 64 buckets,
+       read at the pop, the unlink and every push.
+     - Kept. No spare macro port exists for them.
+   * - Top bucket pick
+     - 39
+     - The two-cycle pick of the top bucket, read at cycle 15.
+     - Kept, as the schedule's pick.
+
+.. list-table:: ``egress_merge``, 3,839 registers in release 1.0, 3,743 now
+   :header-rows: 1
+   :widths: 20 10 36 34
+
+   * - Group
+     - Bits
+     - Holds, and when it is read
+     - Outcome
+   * - Track FIFOs
+     - 6 × 4 × 140
+     - Up to four tracks of each engine until the merge takes them.
+     - Kept at depth 4, without the sector and parity bits, which the merge
+       adds from the engine's number and the event's parity. The parity
+       stays still from the event's first hit until its trailer, by which
+       time every FIFO has drained.
+   * - Output register and skid
+     - 146, 145
+     - The beat on ``trk_*``, and a beat taken while the output stalls.
+     - Kept. Their data bits now load only while a beat can come (see
+       Clocks and resets).
+   * - Counts, round robin, trailer, control
+     - 92
+     - Read at the merge and the trailer.
+     - Kept.
+
+.. list-table:: ``ingress_steer``, 3,825 registers in release 1.0, 3,727 now
+   :header-rows: 1
+   :widths: 20 10 36 34
+
+   * - Group
+     - Bits
+     - Holds, and when it is read
+     - Outcome
+   * - Candidate FIFOs
+     - 6 × 4 × 124
+     - Up to four candidates of each engine until its load.
+     - Kept at depth 4, without the sector and parity bits, which the
+       engines no longer read.
+   * - Skid buffers
+     - 2 × 129, 2 × 48
+     - The two boundary entries of each input stream.
+     - Kept. The candidate entries lost the parity bit, which only the
+       stale check at the port reads.
+   * - Hit write registers
+     - 6 × 43
+     - The hit for each engine, now written into its bank straight from
+       here.
+     - Kept.
+   * - Counters, phase and control
+     - 139
+     - Read by the snapshot and the phase logic.
+     - Kept.
+
+Three groups were looked at and kept. The hit banks' kept words could go if
+the words were read again after the decision, but that moves the bumps past
+cycle 13 and adds four reads of each bank for every accepted track, and a
+read costs more power than the flip-flops save. The staged fit records cannot
+be written before the push, because the fit z word holds the bucket link that
+only the push knows and the macros have no write mask. The scorer's copies of
+the weights are read in later stages than they are taken, and the unit bench
+changes the weights from one candidate to the next.
+
 Clocks and resets
 -----------------
 
@@ -515,8 +770,14 @@ reset.
 
 Clock gating. Each engine has a root clock gate, enabled while the engine is
 not idle, in the hit phase, and in reset. The ingress and the egress each have
-one too. With no traffic, only the clock trunk, the boundary registers, the
-frame timer and the APB slave toggle.
+one too. The configuration crossing has three gates on ``core_clk`` for its
+staging, configuration and snapshot words, each enabled only in the cycle in
+which its word loads, and the two words with a reset also in reset. Synthesis
+would not infer them, because the data or the enable of those words lies on a
+bounded crossing path. The track output register and skid load their data only
+while the egress gate's enable is up or a beat waits in the skid. With no
+traffic, only the clock trunk, the stream ready and valid flops, the frame timer
+with its cycle counter and the APB slave toggle.
 
 Floorplan
 ---------
@@ -625,8 +886,12 @@ stay under 50 ps of transition and data nets under 90 ps.
 
 With no traffic the engines, the ingress FIFOs and the egress FIFOs are idle
 and their root gates are closed. What still toggles is the trunk up to the root
-gates, the boundary registers, the frame timer with its cycle counter, and the
-APB slave at 100 MHz. Under the sustained workload the engines' arithmetic, the
+gates, the stream ready and valid flops, the frame timer with its cycle counter,
+the crossing's control flops and synchronizers, and the APB slave at 100 MHz.
+The crossing's three gates (``u_config_sync.u_staging_gate``,
+``u_config_sync.u_config_gate`` and ``u_config_sync.u_snapshot_gate``) hang on
+``core_clk`` beside the root gates, but they are leaf gates placed beside their
+words, not root gates. Under the sustained workload the engines' arithmetic, the
 SRAMs and all six leaf trees run, so the idle power is a small share of the
 full-load power. The limit is 15% of full load for the standard cells, with both
 clocks running at the root, measured on the bench's workload and idle windows.

@@ -91,6 +91,15 @@ macros'.
      -
      - 0
      - 65,114
+   * - :doc:`register_recovery`
+     - ``9811ae0``
+     - synthesis
+     - −154
+     -
+     -
+     -
+     -
+     - 51,774
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
@@ -101,4 +110,5 @@ The synthesis figures are the synthesis tool's own estimate before any repair,
 which counts port delays from the clock source.
 
 Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
-:doc:`signoff_3`, :doc:`signoff_4`. The RTL freeze and its outline are in :doc:`rtl_freeze`.
+:doc:`signoff_3`, :doc:`signoff_4`. The RTL freeze and its outline are in :doc:`rtl_freeze`,
+and the changes to it for release 1.1 in :doc:`register_recovery`.

@@ -66,3 +66,76 @@ core now takes a request only once it has seen it low after its reset
 (``b37cf9c``, one flip-flop in ``config_sync``), and the run passes in every
 phase. The outline stays as frozen. The block's registers went from 39,997 to
 39,998.
+
+Changes for release 1.1
+-----------------------
+
+Release 1.1 recovers standard-cell area and idle power without changing the
+function, the ports or the frame schedule. The reasons come from the size table
+of the specification (nine units of over 2,000 registers, 38% of the
+standard-cell area in registers) and from the idle power of release 1.0, of
+which the configuration crossing drew 1.74 of 5.29 mW. Every change passes the
+bench in 12 of 12 runs with the rescore loop at 28 cycles, the unit bench and
+the equivalence check, and :doc:`register_recovery` gives the sizes by unit.
+Registers are counted by ``make size-by-unit-synth``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15 15
+
+   * - Commit
+     - Change and reason
+     - Registers after
+     - Standard cells after
+   * - ``52028be``
+     - Clock gates for the crossing's staging, configuration and snapshot
+       words, which were clocked every cycle (idle power).
+     - 39,998
+     - 188,828
+   * - ``db8ac3f``
+     - The stores' capture flops hold the popped words, and the hold copies
+       beside them go (a word held beside an SRAM).
+     - 38,570
+     - 185,312
+   * - ``f710346``
+     - The hit bump takes the last layer's word from the capture flops, and
+       the kept words need three places per bank (a word held beside an
+       SRAM).
+     - 37,754
+     - 181,272
+   * - ``8998086``
+     - No flops for constant bits or for bits that follow from the FIFO, the
+       slot or the event (duplicate copies).
+     - 37,458
+     - 182,354
+   * - ``b1b5be0``
+     - The engines keep a candidate without its sector and parity (duplicate
+       copies).
+     - 37,410
+     - 182,626
+   * - ``fda3b4c``
+     - The hit banks take ingress writes from the ingress's registers, not a
+       second copy (a staging register that no slot uses).
+     - 37,146
+     - 180,426
+   * - ``ae45c32``
+     - The term units lose their input registers, and the scorer gains one
+       delay stage, so that every result keeps its slot (a copy of the
+       capture flops).
+     - 36,156
+     - 180,501
+   * - ``1b936e2``
+     - The track output data and skid load only with a beat, and the frame
+       phase is the cycle counter's low bits (idle power, a duplicate).
+       Synthesis kept multiplexers for the late enable.
+     - 36,152
+     - 182,378
+   * - ``9811ae0``
+     - The same loads with enables from flops, behind inferred gates.
+     - 36,152
+     - 179,637
+
+The outline stays as frozen. The standard cells went from 190,560 to 179,637
+and the registers from 39,998 to 36,152. The cell counts between steps move by
+up to 2,000 for reasons outside the changed units, because synthesis sizes the
+solver's paths afresh in every run.

@@ -1,0 +1,136 @@
+Register recovery in the RTL
+============================
+
+Commits ``52028be`` to ``9811ae0``, judged at synthesis with ``make
+size-by-unit-synth`` (flat netlist traced by unit) against release 1.0's RTL of
+``a992ce9``. Each commit passed the bench (12 of 12 runs), the unit bench on
+``tests/cases/arith`` and ``make equivalence``. Nothing here was placed or
+routed, and no power was measured.
+
+The specification's unit tables (Registers of the large units) give each
+register group, the cycle in which it is read, and why it stayed or went.
+:doc:`rtl_freeze` lists the commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Cells 1.0
+     - Cells now
+     - Registers 1.0
+     - Registers now
+     - Area 1.0 (um²)
+     - Area now (um²)
+   * - ``fit_solver`` (6)
+     - 39,517
+     - 38,132
+     - 3,324
+     - 3,324
+     - 5,312.5
+     - 5,190.5
+   * - ``term_unit`` (24)
+     - 36,869
+     - 35,793
+     - 4,800
+     - 3,840
+     - 5,095.8
+     - 4,870.8
+   * - ``fit_accumulate`` (6)
+     - 22,799
+     - 22,595
+     - 2,886
+     - 2,754
+     - 3,017.1
+     - 2,977.4
+   * - ``scorer`` (6)
+     - 13,101
+     - 12,739
+     - 1,254
+     - 1,326
+     - 1,690.1
+     - 1,684.9
+   * - ``bucket_queue`` (6)
+     - 12,825
+     - 12,464
+     - 3,690
+     - 3,690
+     - 1,820.4
+     - 1,799.6
+   * - ``fit_store`` (6)
+     - 12,086
+     - 10,694
+     - 5,238
+     - 4,488
+     - 2,242.9
+     - 1,994.6
+   * - ``hit_store`` (6)
+     - 11,084
+     - 9,295
+     - 4,536
+     - 3,444
+     - 1,888.2
+     - 1,537.6
+   * - ``egress_merge``
+     - 7,486
+     - 7,477
+     - 3,839
+     - 3,743
+     - 1,552.1
+     - 1,518.4
+   * - ``candidate_store`` (6)
+     - 6,735
+     - 5,115
+     - 2,364
+     - 1,554
+     - 1,094.2
+     - 822.3
+   * - ``ingress_steer``
+     - 4,865
+     - 4,721
+     - 3,825
+     - 3,727
+     - 1,259.5
+     - 1,227.9
+   * - ``config_sync``
+     - 3,801
+     - 2,695
+     - 1,269
+     - 1,269
+     - 581.5
+     - 483.5
+   * - Standard cells, whole block
+     - 190,560
+     - 179,637
+     - 39,998
+     - 36,152
+     - 28,006.6
+     - 26,491.3
+
+The block loses 3,846 registers (9.6%), 10,923 cells (5.7%) and 1,515 um² of
+standard-cell area (5.4%). Synthesis's own area figure, macros included, went from
+53,290 to 51,774 um². Clock gates go from 1,324 to 1,338. Register counts
+are exact. Cell counts of a unit that no commit touched move by up to 3% from
+run to run, because synthesis sizes the solver's critical paths afresh
+(``fit_solver`` read 45,846 to 48,846 cells in the kept-apart run across these
+commits). Synthesis's own worst slack, with ideal clocks, went from −142 to
+−154 ps, and its layout estimate misses the clock by 12 ps against 11 ps
+before, on the solver's products in both.
+
+The configuration crossing's 1,246 wide flip-flops keep their count but are now
+clocked only when they load, which takes their enable multiplexers out
+(``config_sync`` 3,801 to 2,695 cells). The scorer gains 72 registers for the
+delay stage that keeps the score in its slot after the term units lost their
+input registers (960).
+
+One step failed and was replaced. The first form of the idle change to the
+track output register and skid (``1b936e2``) took its enable from the push.
+Synthesis judged that enable late and kept 289 multiplexed flip-flops on the
+ungated clock, 637 cells more in ``egress_merge`` (7,382 to 8,019). Enables from
+the skid's flag and the egress gate's enable (``9811ae0``) put them behind
+inferred gates again.
+
+Not checked here: timing after placement, the repair cells, and idle and
+full-load power. The new crossing gates lie directly on ``core_clk`` and the
+layout's clock set-up treats every wrapper gate there as a root gate, which the
+layout scripts must tell apart before the next layout.
