@@ -177,7 +177,6 @@ module engine_control
 
   logic entry_valid;
   logic line_valid [ARITHMETIC_LATENCY];
-  logic line_resolve [ARITHMETIC_LATENCY];
   logic [1:0] line_slot [ARITHMETIC_LATENCY];
   logic zero_line [SCORER_LATENCY];
   logic line_busy;
@@ -189,8 +188,6 @@ module engine_control
 
   logic load_push_request;
   logic [1:0] load_push_slot;
-  logic [SCORE_W-1:0] load_push_score;
-  logic [BUCKET_W-1:0] load_push_bucket;
   logic rescore_request;
   logic push_en;
   logic [BUCKET_W-1:0] push_bucket;
@@ -435,10 +432,8 @@ module engine_control
   end
 
   always_ff @(posedge clk) begin
-    line_resolve[0] <= fit_tag_resolve;
     line_slot[0] <= fit_tag_slot;
     for (int i = 1; i < ARITHMETIC_LATENCY; i++) begin
-      line_resolve[i] <= line_resolve[i-1];
       line_slot[i] <= line_slot[i-1];
     end
     zero_line[0] <= zero_det;
@@ -456,16 +451,18 @@ module engine_control
 
   assign arithmetic_clock_enable = rst | line_busy;
 
-  // Take the solver outcome
+  // Take the solver outcome. Loads have all been pushed before the engine
+  // resolves, and a refit in the arithmetic keeps it resolving, so the phase
+  // tells a refit from a load all along the arithmetic.
   assign solved = line_valid[SOLVER_LATENCY-1];
-  assign solved_resolve = line_resolve[SOLVER_LATENCY-1];
+  assign solved_resolve = resolving;
   assign fit_score_slot = line_slot[SOLVER_LATENCY-1];
   assign cap_en = solved_resolve;
   assign refit_done = solved && solved_resolve;
 
   // Take the score
   assign scored = line_valid[ARITHMETIC_LATENCY-1];
-  assign scored_resolve = line_resolve[ARITHMETIC_LATENCY-1];
+  assign scored_resolve = resolving;
   assign scored_zero = zero_line[SCORER_LATENCY-1];
   assign result_en = scored && scored_resolve && !scored_zero;
   assign result_slot = line_slot[ARITHMETIC_LATENCY-1];
@@ -478,11 +475,11 @@ module engine_control
     end
   end
 
+  // The scorer still holds a load's score and bucket in the cycle of its
+  // push, because loads start at least four cycles apart.
   always_ff @(posedge clk) begin
     if (scored) begin
       load_push_slot <= result_slot;
-      load_push_score <= score;
-      load_push_bucket <= bucket;
     end
   end
 
@@ -508,7 +505,7 @@ module engine_control
   // Look up bucket heads and address the fit store
   always_comb begin
     if (load_push_request) begin
-      lookup_bucket = load_push_bucket;
+      lookup_bucket = bucket;
     end else if (frame_phase == 4'd9) begin
       lookup_bucket = popped_bucket;
     end else if (frame_phase == 4'd10) begin
@@ -528,7 +525,7 @@ module engine_control
       fit_store_score = loop_push_score;
     end else begin
       fit_store_slot = load_push_slot;
-      fit_store_score = load_push_score;
+      fit_store_score = score;
     end
   end
 
