@@ -52,7 +52,6 @@ module fit_accumulate
   logic [3:0] kept_line [TERM_LATENCY];
   logic [3:0] linear_line [TERM_LATENCY];
   logic subtract_line [TERM_LATENCY];
-  logic [TAG_W-1:0] tag_line [TERM_LATENCY];
   logic term_valid;
   logic [1:0] term_out_layer;
   logic [3:0] kept_out;
@@ -73,7 +72,6 @@ module fit_accumulate
   logic part_subtract;
   logic [1:0] part_layer;
   logic [3:0] part_kept;
-  logic [TAG_W-1:0] part_tag;
   logic [2:0] part_n;
   logic [9:0] part_x;
   logic [17:0] part_xx;
@@ -107,13 +105,11 @@ module fit_accumulate
     kept_line[0] <= term_kept;
     linear_line[0] <= term_linear;
     subtract_line[0] <= term_subtract;
-    tag_line[0] <= tag_in;
     for (int i = 1; i < TERM_LATENCY; i++) begin
       layer_line[i] <= layer_line[i-1];
       kept_line[i] <= kept_line[i-1];
       linear_line[i] <= linear_line[i-1];
       subtract_line[i] <= subtract_line[i-1];
-      tag_line[i] <= tag_line[i-1];
     end
   end
 
@@ -163,9 +159,6 @@ module fit_accumulate
       part_xy <= add_xy[0] + add_xy[1] + add_xy[2] + add_xy[3];
       part_z <= add_z[0] + add_z[1] + add_z[2] + add_z[3];
       part_xz <= add_xz[0] + add_xz[1] + add_xz[2] + add_xz[3];
-      if (first) begin
-        part_tag <= tag_line[TERM_LATENCY-1];
-      end
     end
   end
 
@@ -211,8 +204,11 @@ module fit_accumulate
       for (int b = 0; b < 4; b++) begin
         kept_mask[4*b + int'(part_layer)] <= part_kept[b];
       end
+      // The tag stays still from a candidate's first hit read to its first
+      // partial sum, and the next candidate's tag comes a cycle later at the
+      // earliest, so it is taken here without a delay line.
       if (part_first) begin
-        fit_tag <= part_tag;
+        fit_tag <= tag_in;
       end
     end
   end
