@@ -502,7 +502,7 @@ size-by-unit`` prints both netlists.
 
 The table above is the netlist of release 1.0. Release 1.1 removes the
 registers that the frame schedule does not need, unit by unit as below, and
-brings the block to 36,152 registers (next section).
+brings the block to 35,840 registers (next section).
 
 Registers of the large units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -628,7 +628,7 @@ size-by-unit-synth`` before and after the change.
      - Read by ``fit_accumulate`` in the next cycle.
      - Kept.
 
-.. list-table:: ``fit_accumulate``, 481 registers in an engine in release 1.0, 459 now
+.. list-table:: ``fit_accumulate``, 481 registers in an engine in release 1.0, 439 now
    :header-rows: 1
    :widths: 20 10 36 34
 
@@ -636,12 +636,17 @@ size-by-unit-synth`` before and after the change.
      - Bits
      - Holds, and when it is read
      - Outcome
-   * - Flag and tag delay lines
-     - 22 a stage
-     - The hit flags and the candidate tag, lined up with the terms.
+   * - Flag delay line
+     - 12 a stage
+     - The hit flags, lined up with the terms.
      - One stage of two removed with the term units' input register.
+   * - Tag delay line and the partial sums' tag
+     - 20, 10
+     - The candidate's tag, carried to the sums.
+     - Removed. The tag stays still from the candidate's first hit read to
+       its first partial sum, where the sums now take it.
    * - Partial sums of four banks
-     - 207
+     - 197
      - Read in the next cycle by the running sums.
      - Kept. The four banks' terms do not add into the running sums within
        one cycle.

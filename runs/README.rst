@@ -92,14 +92,14 @@ macros'.
      - 0
      - 65,114
    * - :doc:`register_recovery`
-     - ``9811ae0``
+     - ``0030535``
      - synthesis
-     - −154
+     - −169
      -
      -
      -
      -
-     - 51,774
+     - 51,756
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was

@@ -1,7 +1,7 @@
 Register recovery in the RTL
 ============================
 
-Commits ``52028be`` to ``9811ae0``, judged at synthesis with ``make
+Commits ``52028be`` to ``0030535``, judged at synthesis with ``make
 size-by-unit-synth`` (flat netlist traced by unit) against release 1.0's RTL of
 ``a992ce9``. Each commit passed the bench (12 of 12 runs), the unit bench on
 ``tests/cases/arith`` and ``make equivalence``. Nothing here was placed or
@@ -24,98 +24,105 @@ register group, the cycle in which it is read, and why it stayed or went.
      - Area now (um²)
    * - ``fit_solver`` (6)
      - 39,517
-     - 38,132
+     - 38,953
      - 3,324
      - 3,324
      - 5,312.5
-     - 5,190.5
+     - 5,260.5
    * - ``term_unit`` (24)
      - 36,869
-     - 35,793
+     - 35,929
      - 4,800
      - 3,840
      - 5,095.8
-     - 4,870.8
+     - 4,878.5
    * - ``fit_accumulate`` (6)
      - 22,799
-     - 22,595
+     - 22,313
      - 2,886
-     - 2,754
+     - 2,634
      - 3,017.1
-     - 2,977.4
+     - 2,929.5
    * - ``scorer`` (6)
      - 13,101
-     - 12,739
+     - 12,902
      - 1,254
      - 1,326
      - 1,690.1
-     - 1,684.9
+     - 1,691.5
    * - ``bucket_queue`` (6)
      - 12,825
-     - 12,464
+     - 12,446
      - 3,690
      - 3,690
      - 1,820.4
-     - 1,799.6
+     - 1,797.3
    * - ``fit_store`` (6)
      - 12,086
-     - 10,694
+     - 10,771
      - 5,238
      - 4,488
      - 2,242.9
-     - 1,994.6
+     - 1,998.2
    * - ``hit_store`` (6)
      - 11,084
-     - 9,295
+     - 9,372
      - 4,536
      - 3,444
      - 1,888.2
-     - 1,537.6
+     - 1,540.4
    * - ``egress_merge``
      - 7,486
-     - 7,477
+     - 7,472
      - 3,839
      - 3,743
      - 1,552.1
-     - 1,518.4
+     - 1,518.9
    * - ``candidate_store`` (6)
      - 6,735
-     - 5,115
+     - 5,090
      - 2,364
      - 1,554
      - 1,094.2
-     - 822.3
+     - 820.0
    * - ``ingress_steer``
      - 4,865
-     - 4,721
+     - 4,789
      - 3,825
      - 3,727
      - 1,259.5
-     - 1,227.9
+     - 1,230.8
    * - ``config_sync``
      - 3,801
-     - 2,695
+     - 2,666
      - 1,269
      - 1,269
      - 581.5
-     - 483.5
+     - 482.2
+   * - ``engine_control`` (6)
+     - 5,890
+     - 5,453
+     - 1,818
+     - 1,650
+     - 898.7
+     - 826.8
    * - Standard cells, whole block
      - 190,560
-     - 179,637
+     - 180,358
      - 39,998
-     - 36,152
+     - 35,840
      - 28,006.6
-     - 26,491.3
+     - 26,472.7
 
-The block loses 3,846 registers (9.6%), 10,923 cells (5.7%) and 1,515 um² of
-standard-cell area (5.4%). Synthesis's own area figure, macros included, went from
-53,290 to 51,774 um². Clock gates go from 1,324 to 1,338. Register counts
+The block loses 4,158 registers (10.4%), 10,202 cells (5.4%) and 1,534 um² of
+standard-cell area (5.5%). Synthesis's own area figure, macros included, went
+from 53,290 to 51,756 um². Clock gates go from 1,324 to 1,326. Register counts
 are exact. Cell counts of a unit that no commit touched move by up to 3% from
 run to run, because synthesis sizes the solver's critical paths afresh
 (``fit_solver`` read 45,846 to 48,846 cells in the kept-apart run across these
 commits). Synthesis's own worst slack, with ideal clocks, went from −142 to
-−154 ps, and its layout estimate misses the clock by 12 ps against 11 ps
-before, on the solver's products in both.
+−169 ps, and its layout estimate misses the clock by 11 ps as before, on the
+solver's products in both.
 
 The configuration crossing's 1,246 wide flip-flops keep their count but are now
 clocked only when they load, which takes their enable multiplexers out

@@ -134,8 +134,18 @@ Registers are counted by ``make size-by-unit-synth``.
      - The same loads with enables from flops, behind inferred gates.
      - 36,152
      - 179,637
+   * - ``71f1642``
+     - The engine's phase tells refits from loads along the arithmetic, and
+       the scorer holds a load's score for its push (duplicate copies).
+     - 35,960
+     - 179,750
+   * - ``0030535``
+     - The fit sums take the candidate tag without a delay line (a copy of
+       a still input).
+     - 35,840
+     - 180,358
 
-The outline stays as frozen. The standard cells went from 190,560 to 179,637
-and the registers from 39,998 to 36,152. The cell counts between steps move by
+The outline stays as frozen. The standard cells went from 190,560 to 180,358
+and the registers from 39,998 to 35,840. The cell counts between steps move by
 up to 2,000 for reasons outside the changed units, because synthesis sizes the
 solver's paths afresh in every run.
