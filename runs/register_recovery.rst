@@ -137,6 +137,24 @@ ungated clock, 637 cells more in ``egress_merge`` (7,382 to 8,019). Enables from
 the skid's flag and the egress gate's enable (``9811ae0``) put them behind
 inferred gates again.
 
+Sign-off's design, bench, coverage and mutants groups pass on ``d95e240``
+(the RTL of ``0030535``), with the bench figures of release 1.0 (28-cycle
+rescore loop, 375 decisions per 1,000 cycles, 68,629 cycles)::
+
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 22 s
+   PASS  coverage     3 of 3 items passed, 26 s
+   PASS  mutants      2 of 2 items passed, 398 s
+   note: survivor 22 (all): rtl/frame_timer.sv:22: u_frame_timer.cycles_low[1] inverted ...
+   note: survivor 97 (control): rtl/config_sync.sv:128: 'take_state == TAKE_IDLE' stuck at 1 ...
+
+Survivor 22 is the frame timer's carry compare of release 1.0. Survivor 97 is
+new in name only: it lets the staging word load again while the commit request
+stays up, and the committed set is then still, because the APB side starts no
+commit while the request or its answer is up. An APB reset changes the
+committed set only two APB cycles after its pin falls, and the core masks the
+request within three core cycles, so no reload takes the reset values.
+
 Not checked here: timing after placement, the repair cells, and idle and
 full-load power. The new crossing gates lie directly on ``core_clk`` and the
 layout's clock set-up treats every wrapper gate there as a root gate, which the
