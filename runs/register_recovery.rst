@@ -149,7 +149,7 @@ rescore loop, 375 decisions per 1,000 cycles, 68,629 cycles)::
    note: survivor 97 (control): rtl/config_sync.sv:128: 'take_state == TAKE_IDLE' stuck at 1 ...
 
 Survivor 22 is the frame timer's carry compare of release 1.0. Survivor 97 is
-new in name only: it lets the staging word load again while the commit request
+new, and changes no output either: it lets the staging word load again while the commit request
 stays up, and the committed set is then still, because the APB side starts no
 commit while the request or its answer is up. An APB reset changes the
 committed set only two APB cycles after its pin falls, and the core masks the
