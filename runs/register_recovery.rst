@@ -137,6 +137,13 @@ ungated clock, 637 cells more in ``egress_merge`` (7,382 to 8,019). Enables from
 the skid's flag and the egress gate's enable (``9811ae0``) put them behind
 inferred gates again.
 
+A further change was tried and left out. Taking a refit's push score and
+bucket from the scorer's output, in place of the loop tracker's copy (108
+flip-flops), passed the bench. But it rests on the scorer holding the score
+across frames stalled between the strip and the push, and a probe of the bench
+found 952 stalled frames, none of them with a candidate in the loop, so that
+case was never simulated.
+
 Sign-off's design, bench, coverage and mutants groups pass on ``d95e240``
 (the RTL of ``0030535``), with the bench figures of release 1.0 (28-cycle
 rescore loop, 375 decisions per 1,000 cycles, 68,629 cycles)::
