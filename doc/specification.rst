@@ -540,8 +540,9 @@ size-by-unit-synth`` before and after the change.
    * - ``read_y``, ``read_z``
      - 64, 57
      - The words of the popped candidate, captured in cycle 3 and read
-       from cycle 3 (unlink, bank addresses) to cycle 10 (track, relink,
-       push score).
+       from cycle 3 (unlink) to cycle 10: the stored sums for the strip
+       from cycle 7, the popped score at the decision, the track's count
+       and score, and the sums of a relink.
      - Kept. They now load only after a read, and only a pop reads these
        stores, so they hold the popped words to the next pop.
    * - ``held_y``, ``held_z_sums``
