@@ -10,6 +10,9 @@ package as_pkg;
   localparam int LAYERS = 16;
   localparam int SLOTS_PER_ENGINE = 256;
 
+  // candidate bits that an engine keeps, the slots and the ID
+  localparam int LIST_W = CAND_W - 4;
+
   // configuration set
   localparam int RADIUS_W = 8;
   localparam int CONFIG_W = 5 + 2 + 8 + 8 + 8 + LAYERS * RADIUS_W;
@@ -25,9 +28,9 @@ package as_pkg;
   localparam int BUCKET_W = 6;
 
   // pipeline depths of the arithmetic units, in cycles from input to output
-  localparam int TERM_LATENCY = 2;
+  localparam int TERM_LATENCY = 1;
   localparam int SOLVER_LATENCY = 5;
-  localparam int SCORER_LATENCY = 8;
+  localparam int SCORER_LATENCY = 9;
 
   // counters
   localparam int COUNT_W = 16;

@@ -10,20 +10,23 @@ module candidate_store
   input  logic request_access,
   input  logic request_write,
   input  logic [7:0] request_address,
-  input  logic [CAND_W-1:0] request_word,
-  output logic [CAND_W-1:0] write_word,
+  input  logic [LIST_W-1:0] request_word,
+  output logic [LIST_W-1:0] write_word,
 
   // popped hit list
-  input  logic hold_en,
-  output logic [LAYERS*7-1:0] read_slots,
-  output logic [CAND_W-1:0] held_word
+  output logic [LIST_W-1:0] held_word
 );
 
   logic macro_ce;
   logic macro_we;
   logic [7:0] macro_address;
+  logic [CAND_W-1:0] macro_wdata;
+  logic read_pending;
+
+  // The store's top four bits, sector and parity, are written 0 and never read
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [CAND_W-1:0] macro_rdata;
-  logic [CAND_W-1:0] read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Register the request
   always_ff @(posedge clk) begin
@@ -42,26 +45,31 @@ module candidate_store
     end
   end
 
+  assign macro_wdata = {4'b0000, write_word};
+
   sram_256x128 u_lists (
     .clk(clk),
     .ce(macro_ce),
     .we(macro_we),
     .addr(macro_address),
-    .wdata(write_word),
+    .wdata(macro_wdata),
     .rdata(macro_rdata)
   );
 
-  // Capture and hold the read word
+  // Capture the read word and hold it until the next read. Only a pop reads
+  // this store, so the capture flops also serve as the popped hit list.
   always_ff @(posedge clk) begin
-    read_word <= macro_rdata;
-  end
-
-  always_ff @(posedge clk) begin
-    if (hold_en) begin
-      held_word <= read_word;
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= macro_ce & ~macro_we;
     end
   end
 
-  assign read_slots = read_word[LAYERS*7-1:0];
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      held_word <= macro_rdata[LIST_W-1:0];
+    end
+  end
 
 endmodule

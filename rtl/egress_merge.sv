@@ -18,7 +18,7 @@ module egress_merge
 
   // engines
   input  logic [ENGINES-1:0] trk_valid,
-  input  logic [ENGINES-1:0][CAND_W-1:0] trk_data,
+  input  logic [ENGINES-1:0][LIST_W-1:0] trk_data,
   input  logic [ENGINES-1:0][TUSER_W-1:0] trk_user,
   output logic [ENGINES-1:0] trk_full,
   input  logic [ENGINES-1:0] done,
@@ -51,12 +51,17 @@ module egress_merge
   );
 
   // Track FIFOs
+  // A FIFO keeps the score, count, slots and ID. Its tracks carry its own
+  // engine's sector, and the event's parity, which stays still from the
+  // event's first hit until the trailer, and so until every FIFO has drained.
   logic [ENGINES-1:0] fifo_pop;
   logic [ENGINES-1:0][WORD_W-1:0] fifo_word;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_fifo
+    logic [LIST_W-1:0] kept;
+
     small_fifo #(
-      .WIDTH(WORD_W),
+      .WIDTH(TUSER_W + LIST_W),
       .DEPTH(4)
     ) u_fifo (
       .clk(gated_clk),
@@ -64,10 +69,12 @@ module egress_merge
       .push(trk_valid[e]),
       .push_data({trk_user[e], trk_data[e]}),
       .pop(fifo_pop[e]),
-      .pop_data(fifo_word[e]),
+      .pop_data({fifo_word[e][WORD_W-1:CAND_W], kept}),
       .empty(fifo_empty[e]),
       .full(trk_full[e])
     );
+
+    assign fifo_word[e][CAND_W-1:0] = {event_parity, 3'(e), kept};
   end
 
   // Pick the next engine round robin
@@ -155,12 +162,22 @@ module egress_merge
 
   // Let trk_tready select only the load of the output register, since it
   // arrives late and fans out to every output bit. The skid follows the
-  // push while it is empty.
+  // push while it is empty. A push comes only while the root gate's enable
+  // is up, so the data bits and the skid load only then or with a beat in
+  // the skid, and stay clocked off between events. Their enables are kept
+  // to flops, since synthesis infers no gate for a late enable.
+  logic beat_possible;
+
+  assign beat_possible = skid_valid || gate_enable;
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      {trk_tlast, trk_tuser, trk_tdata} <= next_beat;
+      trk_tlast <= next_beat[BEAT_W-1];
     end
-    if (!skid_valid) begin
+    if (advance && beat_possible) begin
+      {trk_tuser, trk_tdata} <= next_beat[WORD_W-1:0];
+    end
+    if (!skid_valid && gate_enable) begin
       skid_beat <= push_beat;
     end
   end

@@ -17,7 +17,7 @@ module engine_control
 
   // candidate FIFO
   input  logic cand_valid,
-  input  logic [CAND_W-1:0] cand_data,
+  input  logic [LIST_W-1:0] cand_data,
   output logic cand_pop,
   input  logic cands_done,
   output logic done,
@@ -42,11 +42,9 @@ module engine_control
   output logic list_request_access,
   output logic list_request_write,
   output logic [7:0] list_request_address,
-  output logic [CAND_W-1:0] list_request_word,
-  input  logic [CAND_W-1:0] list_write_word,
-  output logic list_hold_en,
-  input  logic [LAYERS*7-1:0] list_read_slots,
-  input  logic [CAND_W-1:0] list_held_word,
+  output logic [LIST_W-1:0] list_request_word,
+  input  logic [LIST_W-1:0] list_write_word,
+  input  logic [LIST_W-1:0] list_held_word,
 
   // fit store
   output logic fit_read_en,
@@ -58,7 +56,6 @@ module engine_control
   input  logic [7:0] fit_store_address,
   output logic fit_stage_en,
   output logic [1:0] fit_score_slot,
-  output logic fit_hold_en,
   input  logic [7:0] fit_read_next,
   input  logic fit_read_next_valid,
 
@@ -170,18 +167,16 @@ module engine_control
   logic strip_now;
   logic accept_kept;
   logic strip_kept;
-  logic [CAND_W-1:0] stripped_word;
+  logic [LIST_W-1:0] stripped_word;
 
   logic resolve_read_next;
   logic bump_next;
   logic resolve_access;
   logic resolve_write;
   logic [1:0] resolve_layer;
-  logic slots_from_read;
 
   logic entry_valid;
   logic line_valid [ARITHMETIC_LATENCY];
-  logic line_resolve [ARITHMETIC_LATENCY];
   logic [1:0] line_slot [ARITHMETIC_LATENCY];
   logic zero_line [SCORER_LATENCY];
   logic line_busy;
@@ -193,8 +188,6 @@ module engine_control
 
   logic load_push_request;
   logic [1:0] load_push_slot;
-  logic [SCORE_W-1:0] load_push_score;
-  logic [BUCKET_W-1:0] load_push_bucket;
   logic rescore_request;
   logic push_en;
   logic [BUCKET_W-1:0] push_bucket;
@@ -337,10 +330,8 @@ module engine_control
 
   assign frame_start_en = resolve_start;
 
-  // Unlink and hold the popped words at cycle 3
+  // Unlink the popped candidate at cycle 3
   assign unlink_en = pop_valid && frame_phase == 4'd3;
-  assign list_hold_en = unlink_en;
-  assign fit_hold_en = unlink_en;
 
   // Decide at cycle 9
   always_comb begin
@@ -348,7 +339,7 @@ module engine_control
       popped_valid_mask[l] = list_held_word[7*l + 6];
       stripped_word[7*l +: 7] = shared_mask[l] ? 7'd0 : list_held_word[7*l +: 7];
     end
-    stripped_word[CAND_W-1:LAYERS*7] = list_held_word[CAND_W-1:LAYERS*7];
+    stripped_word[LIST_W-1:LAYERS*7] = list_held_word[LIST_W-1:LAYERS*7];
   end
 
   assign kept_mask = popped_valid_mask & ~shared_mask;
@@ -389,11 +380,9 @@ module engine_control
     if (clear) begin
       resolve_access <= 1'b0;
       resolve_write <= 1'b0;
-      slots_from_read <= 1'b0;
     end else begin
       resolve_access <= resolve_read_next | bump_next;
       resolve_write <= bump_next;
-      slots_from_read <= pop_valid && frame_phase == 4'd2;
     end
   end
 
@@ -401,8 +390,7 @@ module engine_control
     resolve_layer <= bump_next ? frame_phase[1:0] + 2'd3 : frame_phase[1:0] + 2'd2;
   end
 
-  // The hit list is in the capture flops only in cycle 3, so its slots go
-  // straight to the bank addresses there.
+  // Address the banks from the loaded beat or the popped hit list
   always_comb begin
     access_en = load_reading | resolve_access;
     access_write = resolve_write;
@@ -411,7 +399,7 @@ module engine_control
       access_slots = list_write_word[LAYERS*7-1:0];
     end else begin
       access_layer = resolve_layer;
-      access_slots = slots_from_read ? list_read_slots : list_held_word[LAYERS*7-1:0];
+      access_slots = list_held_word[LAYERS*7-1:0];
     end
   end
 
@@ -444,10 +432,8 @@ module engine_control
   end
 
   always_ff @(posedge clk) begin
-    line_resolve[0] <= fit_tag_resolve;
     line_slot[0] <= fit_tag_slot;
     for (int i = 1; i < ARITHMETIC_LATENCY; i++) begin
-      line_resolve[i] <= line_resolve[i-1];
       line_slot[i] <= line_slot[i-1];
     end
     zero_line[0] <= zero_det;
@@ -465,16 +451,18 @@ module engine_control
 
   assign arithmetic_clock_enable = rst | line_busy;
 
-  // Take the solver outcome
+  // Take the solver outcome. Loads have all been pushed before the engine
+  // resolves, and a refit in the arithmetic keeps it resolving, so the phase
+  // tells a refit from a load all along the arithmetic.
   assign solved = line_valid[SOLVER_LATENCY-1];
-  assign solved_resolve = line_resolve[SOLVER_LATENCY-1];
+  assign solved_resolve = resolving;
   assign fit_score_slot = line_slot[SOLVER_LATENCY-1];
   assign cap_en = solved_resolve;
   assign refit_done = solved && solved_resolve;
 
   // Take the score
   assign scored = line_valid[ARITHMETIC_LATENCY-1];
-  assign scored_resolve = line_resolve[ARITHMETIC_LATENCY-1];
+  assign scored_resolve = resolving;
   assign scored_zero = zero_line[SCORER_LATENCY-1];
   assign result_en = scored && scored_resolve && !scored_zero;
   assign result_slot = line_slot[ARITHMETIC_LATENCY-1];
@@ -487,11 +475,11 @@ module engine_control
     end
   end
 
+  // The scorer still holds a load's score and bucket in the cycle of its
+  // push, because loads start at least four cycles apart.
   always_ff @(posedge clk) begin
     if (scored) begin
       load_push_slot <= result_slot;
-      load_push_score <= score;
-      load_push_bucket <= bucket;
     end
   end
 
@@ -517,7 +505,7 @@ module engine_control
   // Look up bucket heads and address the fit store
   always_comb begin
     if (load_push_request) begin
-      lookup_bucket = load_push_bucket;
+      lookup_bucket = bucket;
     end else if (frame_phase == 4'd9) begin
       lookup_bucket = popped_bucket;
     end else if (frame_phase == 4'd10) begin
@@ -537,7 +525,7 @@ module engine_control
       fit_store_score = loop_push_score;
     end else begin
       fit_store_slot = load_push_slot;
-      fit_store_score = load_push_score;
+      fit_store_score = score;
     end
   end
 

@@ -5,7 +5,7 @@ module hit_store
   input  logic clk,
   input  logic rst,
 
-  // writes from the ingress
+  // writes from the ingress, registered there
   input  logic hit_we,
   input  logic [1:0] hit_bank,
   input  logic [7:0] hit_addr,
@@ -30,8 +30,6 @@ module hit_store
 );
 
   logic [3:0] ingress_we;
-  logic [7:0] ingress_address;
-  logic [HIT_WORD_W-1:0] ingress_word;
   logic [3:0] slot_valid;
   logic [3:0][5:0] slot_index;
   logic [3:0] macro_ce;
@@ -40,26 +38,18 @@ module hit_store
   logic [3:0][HIT_WORD_W-1:0] macro_wdata;
   logic [3:0][HIT_WORD_W-1:0] macro_rdata;
   logic [3:0][HIT_WORD_W-1:0] captured;
-  logic [3:0][HIT_WORD_W-1:0] kept_word [4];
+  logic [2:0][HIT_WORD_W-1:0] kept_word [4];
   logic keep_shift;
   logic read_issued;
   logic [1:0] layer_issued;
   logic [3:0] valid_issued;
   logic [3:0] valid_captured;
 
-  // Register the ingress writes
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ingress_we <= '0;
-    end else begin
-      ingress_we <= hit_we ? 4'(1 << hit_bank) : 4'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (hit_we) begin
-      ingress_address <= hit_addr;
-      ingress_word <= {2'b00, hit_yz};
+  // Write ingress hits straight from the ingress's own registers for this
+  // engine
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      ingress_we[b] = hit_we && hit_bank == 2'(b);
     end
   end
 
@@ -81,8 +71,8 @@ module hit_store
       macro_ce[b] = ingress_we[b] | (access_en & slot_valid[b]);
       macro_we[b] = ingress_we[b] | access_write;
       if (ingress_we[b]) begin
-        macro_address[b] = ingress_address;
-        macro_wdata[b] = ingress_word;
+        macro_address[b] = hit_addr;
+        macro_wdata[b] = {2'b00, hit_yz};
       end else begin
         macro_address[b] = {access_layer, slot_index[b]};
         macro_wdata[b] = kept_word[b][0];
@@ -104,9 +94,14 @@ module hit_store
     );
   end
 
-  // Capture the read data
+  // Capture the read data of each bank, and hold it until the bank's next
+  // read
   always_ff @(posedge clk) begin
-    captured <= macro_rdata;
+    for (int b = 0; b < 4; b++) begin
+      if (read_issued && valid_issued[b]) begin
+        captured[b] <= macro_rdata[b];
+      end
+    end
   end
 
   // Track reads to their capture
@@ -146,13 +141,15 @@ module hit_store
     end
   end
 
-  // Keep read words in layer order for the bump, which takes them back out
-  assign keep_shift = (hit_read & keep_en) | (access_en & access_write);
+  // Keep read words in layer order for the bump, which takes them back out.
+  // The word of layer 4b+3 stays in its capture flops, since no bank is read
+  // again before the bump has written it.
+  assign keep_shift = (hit_read & keep_en & hit_layer != 2'd3) | (access_en & access_write);
 
   always_ff @(posedge clk) begin
     if (keep_shift) begin
       for (int b = 0; b < 4; b++) begin
-        kept_word[b] <= {captured[b], kept_word[b][3:1]};
+        kept_word[b] <= {captured[b], kept_word[b][2:1]};
       end
     end
   end

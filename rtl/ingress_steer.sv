@@ -38,7 +38,7 @@ module ingress_steer
   output logic [ENGINES-1:0][7:0] hit_addr,
   output logic [ENGINES-1:0][31:0] hit_yz,
   output logic [ENGINES-1:0] cand_valid,
-  output logic [ENGINES-1:0][CAND_W-1:0] cand_data,
+  output logic [ENGINES-1:0][LIST_W-1:0] cand_data,
   input  logic [ENGINES-1:0] cand_pop,
 
   // counters
@@ -57,7 +57,7 @@ module ingress_steer
 
   localparam int HIT_KEEP_W = 48;
   localparam int HIT_ENTRY_W = HIT_KEEP_W + 2;
-  localparam int CAND_ENTRY_W = CAND_W + 2;
+  localparam int CAND_ENTRY_W = CAND_W + 1;
   localparam int SETTLE_CYCLES = 4;
 
   phase_t phase;
@@ -168,7 +168,7 @@ module ingress_steer
     .open_next(phase_next == CAND_PHASE),
     .in_valid(cand_tvalid),
     .in_ready(cand_tready),
-    .in_data({cand_stale, cand_tlast, cand_tdata}),
+    .in_data({cand_stale, cand_tlast, cand_tdata[CAND_W-2:0]}),
     .out_valid(cand_out_valid),
     .out_pop(cand_out_pop),
     .out_data(cand_out)
@@ -285,17 +285,19 @@ module ingress_steer
   end
 
   // Candidate FIFOs
+  // The engines keep only the slots and the ID. A FIFO's candidates carry its
+  // own sector, and the egress adds it and the event's parity to the tracks.
   for (genvar e = 0; e < ENGINES; e++) begin : g_fifo
     logic fifo_pop_empty;
 
     small_fifo #(
-      .WIDTH(CAND_W),
+      .WIDTH(LIST_W),
       .DEPTH(4)
     ) u_fifo (
       .clk(gated_clk),
       .rst(rst),
       .push(cand_push && 32'(cand_sector) == e),
-      .push_data(cand_out[CAND_W-1:0]),
+      .push_data(cand_out[LIST_W-1:0]),
       .pop(cand_pop[e]),
       .pop_data(cand_data[e]),
       .empty(fifo_pop_empty),

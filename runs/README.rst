@@ -100,6 +100,15 @@ macros'.
      - 69 edges
      -
      - 67,026
+   * - :doc:`register_recovery`
+     - ``0030535``
+     - synthesis
+     - −169
+     -
+     -
+     -
+     -
+     - 51,756
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
@@ -114,7 +123,8 @@ synthesis and placement of a term unit and the fit solver alone, is in
 :doc:`refit_products`.
 
 Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
-:doc:`signoff_3`, :doc:`signoff_4`. The RTL freeze and its outline are in :doc:`rtl_freeze`.
+:doc:`signoff_3`, :doc:`signoff_4`. The RTL freeze and its outline are in :doc:`rtl_freeze`,
+and the changes to it for release 1.1 in :doc:`register_recovery`.
 
 The cells of release 1.0's layout by the stage that added them are counted in
 :doc:`cells_by_stage_1.0`.
