@@ -143,8 +143,11 @@ def check_outline(checker, config, floorplan, masters):
         area += size[0] * size[1]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
-    checker.verdict('outline frozen', abs(width - FROZEN_DIE[0]) < 0.001 and abs(height - FROZEN_DIE[1]) < 0.001,
-                    'die %.3f by %.3f um against the frozen %.3f by %.3f um' % (width, height, *FROZEN_DIE))
+    placed_width = floorplan['die'][2] - floorplan['die'][0]
+    placed_height = floorplan['die'][3] - floorplan['die'][1]
+    frozen = abs(placed_width - FROZEN_DIE[0]) < 0.001 and abs(placed_height - FROZEN_DIE[1]) < 0.001
+    checker.verdict('outline frozen', frozen, 'die %.3f by %.3f um against the frozen %.3f by %.3f um' % (
+        placed_width, placed_height, *FROZEN_DIE))
     print('check_layout: utilization at floorplan %.1f%% of %.0f um2, %.1f%% at the RTL freeze' % (
         utilization, core_area, FROZEN_UTILIZATION))
 
