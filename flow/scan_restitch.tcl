@@ -37,6 +37,28 @@ proc reached_scan_inputs {net repeaters_name} {
   return $found
 }
 
+# Tell whether a net reaches another through repeaters
+proc reaches_net {net target} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq $target} {
+      return 1
+    }
+    if {$net in $seen} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # Follow a chain from its scan_in port through the SI pins
 proc chain_flops {block chain repeaters_name head_name} {
   upvar $repeaters_name repeaters
@@ -59,18 +81,24 @@ proc chain_flops {block chain repeaters_name head_name} {
 }
 
 # Find the pin that ends a chain: the scan_out port, or the input of the
-# first repeater on the way to it
+# first repeater on the way to it. Only repeaters that serve the port alone
+# count, since a repeater that also drives logic carries the flop's value to
+# that logic and must stay where it is.
 proc chain_tail {block chain} {
   set iterm [$block findBTerm "scan_out\[$chain\]"]
   set net [$iterm getNet]
   while {1} {
     set driver ""
+    set loads 0
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
         set driver [$candidate getInst]
+      } else {
+        incr loads
       }
     }
-    if {$driver eq "" || ![is_repeater $driver]} {
+    incr loads [llength [$net getBTerms]]
+    if {$driver eq "" || ![is_repeater $driver] || $loads != 1} {
       return [list $iterm $net]
     }
     set iterm [$driver findITerm A]
@@ -132,7 +160,8 @@ set apb_flops {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flops [chain_flops $block $chain repeaters head]
   lassign [chain_tail $block $chain] tail tail_net
-  if {$tail_net ne [[[lindex $flops end] findITerm QN] getNet]} {
+  set last_net [[[lindex $flops end] findITerm QN] getNet]
+  if {$tail_net ne $last_net && ![reaches_net $last_net $tail_net]} {
     error "scan chain $chain does not end on scan_out\[$chain\]"
   }
   set heads($chain) $head
