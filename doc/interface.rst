@@ -67,6 +67,10 @@ Every stream output (``*_tready`` of the inputs, ``trk_tvalid``, ``trk_tdata``,
 ``trk_tuser``, ``trk_tlast``) comes straight from a flip-flop, and every stream
 input goes straight into one.
 
+While ``trk_tvalid`` is low, ``trk_tdata`` and ``trk_tuser`` hold the last beat
+that left, and after a core reset they are unknown until the first beat.
+Sample them only with ``trk_tvalid`` high, as AXI4-Stream asks.
+
 Beat formats
 ------------
 
