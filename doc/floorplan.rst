@@ -251,3 +251,31 @@ flops, running east along its lower half and back west along its upper half,
 so that both ends lie near the west edge. Chain 15 takes the flops on
 ``apb_pclk``. SDFH has only a QN output, so each chain inverts at every
 stage.
+
+Once the clock tree stands, the chains are stitched again from the flops'
+final places, in the same bands and loops. Within each run of 32 flops along
+a loop, the flops of one leaf of the tree follow each other, and the leaves go
+from the latest clock arrival to the earliest, so a link between two leaves
+gains hold time from their skew. The first stitch, made after a rough
+placement, had left links that the repair had to buffer and neighbours on
+leaves up to 20 ps apart, which hold repair then padded. Only the SI pins and
+the repeaters that serve a ``scan_out`` port alone are moved.
+
+The scan enable reaches about 41,300 SE pins. Right after global placement it
+gets a tree built by location: a BUFx4 for each group of at most 32 pins, and
+BUFx12f levels above, each driving at most 12 buffers. The tree is kept out of
+repair. The enable is untimed in both modes, since the functional mode holds
+it at 0 and the shift mode at 1, so only its slew counts. Left to repair, it
+had become chains of 6,446 buffers up to 64 deep.
+
+Margins
+-------
+
+Repair ahead of routing aims at the clock itself for setup and at 5 ps for
+hold. The routed design is then timed on the router's own extraction and
+repaired once more, aiming at 5 ps of setup and 4 ps of hold. The hand-off
+views time on that same extraction, so they keep the 5 ps. Sign-off's own
+extraction read 6 ps more setup slack and 0.9 ps less hold slack than the
+router's on release 1.0 (``runs/signoff_4`` against ``runs/layout_6``), which
+leaves about 3 ps of hold at sign-off. Release 1.0 had aimed at 10 ps of each
+before routing and had no repair after it.
