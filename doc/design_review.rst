@@ -5,7 +5,9 @@ The architecture was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan added cases S1 to S6, and a reading of the signed-off
 layout, its constraints and its records as a chip integrator reads them added
-C1 to C4. Each row gives the failing case, its severity, the fix now in the
+C1 to C4. The recovery of area and power for release 1.1 added the cases
+A1 to A5 found in the released layout, and a reading of that plan added P1 to
+P5. Each row gives the failing case, its severity, the fix now in the
 specification, and the run or test that covers it.
 A run named here is a bench run (``+test=NAME``) unless it says otherwise.
 
@@ -197,3 +199,79 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        floorplan document, which now describes the placement that ships.
      - ``make pnr-check`` (output registers by their pins), ``make
        placement-units`` and ``runs/layout_6``.
+   * - A1
+     - Placement and timing repair add 80,333 cells and hold repair 23,775
+       more to release 1.0's synthesized netlist, 36% of the final count.
+     - serious
+     - The final layout is counted by the stage that added each cell and by
+       the net that each repair cell serves. The scan enable gets a tree of
+       its own (1,409 buffers for 6,446), the chains are stitched again by
+       clock leaf once the tree stands, and the routed design is repaired on
+       its extraction in place of wide margins before routing.
+     - ``make cells-by-stage``, ``runs/cells_by_stage_1.0`` and
+       ``runs/layout_7``.
+   * - A2
+     - Engines 2 and 3 place four fifths of their cells in the south band,
+       far from their SRAMs.
+     - serious
+     - None. Three floorplans that hold each engine to its column kept over
+       99% of its cells there but lengthened the wire of the shared logic,
+       so the floorplan stays.
+     - ``runs/floorplan_trials``.
+   * - A3
+     - Registers are 38% of the standard-cell area, and the stores hold
+       words beside their SRAMs that the frame schedule does not need.
+     - moderate
+     - Each large unit's registers are accounted for in the specification,
+       and 4,158 were removed with the frame schedule, the rescore loop of
+       28 cycles and the stream FIFO depth unchanged.
+     - The bench in 12 of 12 runs, ``runs/register_recovery``,
+       ``runs/rtl_freeze``.
+   * - A4
+     - The specification said that hand-built Booth multipliers and folded
+       squarers came out larger, with no figure behind it.
+     - moderate
+     - The comparison was run again at synthesis and placement. The
+       operators stay, and the specification gives the figures.
+     - ``runs/refit_products``.
+   * - A5
+     - Idle draws 5.29 mW, a third of it in the configuration crossing's
+       registers, which are clocked in every cycle.
+     - moderate
+     - The crossing's staging, configuration and snapshot words sit behind
+       clock gates of their own, and the track output registers load only
+       with a beat.
+     - ``runs/idle_power_1.0`` for the classes. The idle window of the
+       routed release 1.1 layout is not yet measured (``runs/layout_7``).
+   * - P1
+     - Removing a refit pipeline register moves the rescored push earlier,
+       and the locked cases expect a loop of exactly 28 cycles.
+     - serious
+     - The frame schedule stays. The term units' input registers went, and
+       the scorer gained a stage, so every result keeps its slot.
+     - The bench in 12 of 12 runs (``MAX_LOOP`` 28).
+   * - P2
+     - Stream FIFOs cut below four entries stall frames in
+       ``trailer_hold``.
+     - serious
+     - The FIFO depths stay at 4.
+     - ``trailer_hold`` and ``workload``.
+   * - P3
+     - A smaller netlist in the frozen outline fails the floorplan check,
+       which held every layout to 62% within 2 points.
+     - serious
+     - The check holds the die to the frozen outline and reports the
+       utilization beside the freeze's 62.6%. It was seen to fail on a
+       die cut to 320 um.
+     - ``make pnr-check``.
+   * - P4
+     - Cutting full-load power while idle stays raises the idle ratio.
+     - serious
+     - Idle power is a case of its own (A5).
+     - Both power windows of the routed layout, not yet run for release 1.1.
+   * - P5
+     - Hold and scan-order gains do not show at placement.
+     - moderate
+     - Each change is judged at the stage that shows it: the restitch at the
+       tree, with the hold buffers counted there.
+     - ``runs/layout_7``.
