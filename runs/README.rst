@@ -109,6 +109,15 @@ macros'.
      -
      -
      - 51,756
+   * - :doc:`layout_7`
+     - ``5a26abc``
+     - final
+     - 0
+     - 0
+     - +6.2
+     -
+     - 0
+     - 61,949
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
