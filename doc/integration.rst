@@ -6,6 +6,12 @@ accelerator. Four copies are planned, one per detector quadrant, each behind
 its track finders. The block is one flat hard macro with its own power grid up
 to M9.
 
+The figures in these notes are those of release 1.0, the layout of
+``a9e5cd7``. The views of the release 1.1 candidate have not been made. Its
+pins, outline, grid and clock root are release 1.0's. While ``trk_tvalid`` is
+low its track data hold the last beat in place of zeros (Interface,
+Ports), and its idle power is 2.28 mW against 5.29 mW (``runs/layout_7``).
+
 Hand-off views
 --------------
 

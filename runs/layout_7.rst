@@ -197,5 +197,50 @@ clock pins read up to 54.2 ps of transition at the slow corner, at the inputs
 of leaf buffers below inferred clock gates (48.6 ps worst on release 1.0).
 Neither was fixed in this run.
 
+Power
+-----
+
+``make check-power-ratio`` on this layout, typical corner, the bench's
+workload and idle windows (release 1.0 in :doc:`idle_power_1.0`):
+
+.. code-block:: text
+
+   FIGURE full_load_cell_power_mw 45.000     (release 1.0: 48.000)
+   FIGURE idle_cell_power_mw 2.280           (release 1.0: 5.290)
+   FIGURE idle_to_full_ratio 0.0507          (release 1.0: 0.1102)
+   POWER RATIO PASS
+   idle: clock trunk to the root gates        0.584 mW
+   idle: core_clk tree of the ungated registers  0.261 mW (release 1.0: 1.106)
+   idle: ungated registers, configuration crossing, core side  0.016 mW (release 1.0: 1.734)
+   idle: leakage, every class                 1.056 mW
+   load: registers behind the root gates     12.916 mW (release 1.0: 16.882)
+   load: clock tree below the root gates     11.355 mW (release 1.0: 14.603)
+
+Full-load power fell by 6.3%, against the aim of 15%. Idle power fell by
+57%, since the crossing's words and their clock branch no longer toggle.
+
+Sign-off groups
+---------------
+
+``signoff run ... --only slack,electrical,clocks -j 2`` on this layout:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1484 s
+     fail slew/func/SS: 38408 pins over; worst scan_en_tree_2_7/A 0.3972 ns (at most 0.09)
+   FAIL  slack        33 of 36 items passed, 1486 s
+     fail hold/shift/SS: -0.06678 ns, apb_presetn to u_apb_reset.meta$_DFF_P_/D
+   worst functional setup +22.0 ps at SS, hold +19.6 ps at SS, +6.1 ps at FF
+
+The slew misses are the scan enable tree's: its upper levels span a quarter
+of the die each, and the first version of the tree kept repair off them, so
+their inputs read up to 397 ps. The router's repair after routing had
+reported the same as "pins at or over limits 38420", which went unread until
+sign-off. The tree now leaves its nets to repair (commit after
+``5a26abc``), which this record's figures predate. The shift-mode hold miss
+is on the APB reset pin's synchronizer, whose hold from the pin the router's
+constraints leave unchecked; release 1.0 met it only by where the
+synchronizer stood. Both stand in ``signoff/pending``.
+
 Not run on this layout: the whole sign-off run and the hand-off views, so the
 integration notes still give release 1.0's figures.
