@@ -3,8 +3,7 @@
 # The scan enable reaches every scan flop and clock gate, about 41,000 pins.
 # Left to timing repair it became chains of buffers 64 deep with seven loads
 # each. It is untimed in both modes (a constant in the functional mode and in
-# shift), so only its slew counts. Build it here as a plain tree by location
-# and keep repair off it.
+# shift), so only its slew counts. Build it here as a plain tree by location.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set port_net [[$block findBTerm scan_en] getNet]
@@ -122,16 +121,8 @@ set root_input [lindex $loads 0 0]
 $root_input disconnect
 $root_input connect $port_net
 
-# Keep repair off the tree, and place it legally
-foreach inst [$block getInsts] {
-  if {[string match scan_en_tree_* [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
-foreach net [$block getNets] {
-  if {[string match scan_en_tree_* [$net getName]]} {
-    set_dont_touch [get_nets [$net getName]]
-  }
-}
+# Place the tree legally
+# Repair may still buffer its upper nets, which span a quarter of the die, for
+# slew. Kept out of repair, they read 397 ps at the slow corner.
 detailed_placement
 puts "Scan enable tree: [expr {$level + 1}] levels"
