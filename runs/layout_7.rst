@@ -242,5 +242,24 @@ is on the APB reset pin's synchronizer, whose hold from the pin the router's
 constraints leave unchecked; release 1.0 met it only by where the
 synchronizer stood. Both stand in ``signoff/pending``.
 
+Layout 8: the scan enable tree left to repair
+----------------------------------------------
+
+The same RTL and flow with the scan enable tree's nets left to repair
+(``make final`` in ``build/pnr-l8`` on the commit after ``5a26abc`` that
+changes ``flow/scan_enable_tree.tcl``). This is the layout that the flow now
+builds. Only the router's figures and the project's flow checks were taken:
+
+.. code-block:: text
+
+   Routed: setup slack 13.138, total 0.000, hold slack 4.530, pins at or over limits 9
+   6_final_report: wns max 0.00, tns max 0.00, worst slack min 2.76
+   Total standard cells 268,966, 36,117.2 um2 (layout 7: 265,842, 35,717.7 um2)
+   check_flow: 3 passed, 0 failed;  check_layout: 0 misses
+
+Repair buffered the tree's long nets for 399 um² more than layout 7 held, so
+the area recovery on the layout that the flow builds is 7.1%. Its power,
+sign-off groups, skew and simulations were not run in this session.
+
 Not run on this layout: the whole sign-off run and the hand-off views, so the
 integration notes still give release 1.0's figures.
