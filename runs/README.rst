@@ -118,6 +118,15 @@ macros'.
      -
      - 0
      - 61,949
+   * - :doc:`layout_7`, layout 8
+     - ``f048cb2``
+     - final
+     - 0
+     - 0
+     - +2.8
+     -
+     - 0
+     - 62,349
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
