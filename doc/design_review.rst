@@ -168,8 +168,10 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
      - serious
      - The port budgets' reference register is chosen again once wires are
        estimated or extracted, and the views read the SPEF ahead of the
-       constraints. Setup repair aims at +10 ps, because the router's
-       extraction reads 9% more wire capacitance than sign-off's.
+       constraints. Release 1.0 aimed setup repair at +10 ps, because the
+       router's extraction reads 9% more wire capacitance than sign-off's.
+       Release 1.1 repairs the routed design on that extraction at +5 ps
+       (Floorplan, Margins).
      - ``make views``, both sessions at or above zero (``runs/layout_6``).
    * - C2
      - The grade's 4% and the 5% of variation were added (1.09, 1.14 late),
