@@ -72,9 +72,16 @@ set_output_delay {*}$outside -max 4500 [get_ports {scan_out[15]}]
 
 # APB reset
 # Bound the asynchronous reset to one core period at its two synchronizers, one
-# on each clock. Hold is not checked, because they sample it at an unknown phase.
+# on each clock. Hold into the APB side's synchronizer is checked from the
+# clock edge, as in the shift mode, where the tester drives it so and that
+# synchronizer still samples it; the layout's repair then pads this path, which
+# release 1.1's first layout missed by 66.8 ps at the slow corner with hold
+# left unchecked here. Hold into the core side's synchronizer is not checked,
+# because it samples the port at no fixed phase to apb_pclk, in both modes.
 set_max_delay -ignore_clock_latency 909 -from [get_ports apb_presetn]
-set_false_path -hold -from [get_ports apb_presetn]
+set_input_delay -max 0 -add_delay [get_ports apb_presetn]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports apb_presetn]
+set_false_path -hold -from [get_ports apb_presetn] -to [get_clocks core_clk]
 
 # Crossings between the clocks
 
