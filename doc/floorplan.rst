@@ -263,10 +263,38 @@ the repeaters that serve a ``scan_out`` port alone are moved.
 
 The scan enable reaches about 41,300 SE pins. Right after global placement it
 gets a tree built by location: a BUFx4 for each group of at most 32 pins, and
-BUFx12f levels above, each driving at most 12 buffers. The tree is kept out of
-repair. The enable is untimed in both modes, since the functional mode holds
-it at 0 and the shift mode at 1, so only its slew counts. Left to repair, it
-had become chains of 6,446 buffers up to 64 deep.
+BUFx12f levels above, each driving at most 12 buffers. The enable is untimed
+in both modes, since the functional mode holds it at 0 and the shift mode at
+1, so only its slew counts. Left to repair alone, it had become chains of
+6,446 buffers up to 64 deep. Repair may still buffer the tree's upper nets,
+which span a quarter of the die, for slew: kept out of repair, they read up to
+397 ps at the slow corner on layout 7.
+
+Clock tree
+----------
+
+The eight root clock gates (one for each engine, the ingress and the egress)
+stand at the die centre, where the trunk ends. The SRAM clock pins are taken
+off before the tree is built, so that the tree builder balances the registers
+alone, and join it afterwards (``flow/cts_repair.tcl``):
+
+* Tree buffers whose loads read over 40 ps of transition on the placement's
+  estimate take the next drive strength (BUFx8 to BUFx12f, BUFx12f to
+  BUFx16f), in up to two rounds. Below the clock gates that synthesis infers,
+  some first-level buffers drive leaf buffers at both ends of a spread of
+  100 um or more, and on layout 8 eight such inputs routed at 50 to 57 ps at
+  the slow corner against the 50 ps limit.
+* The target for the SRAMs is the median register arrival. Each SRAM clock
+  pin gets a BUFx12f of its own, which taps the net of the SRAM's own gated
+  branch, among those whose driver lies within 80 um, whose arrival plus the
+  buffer's delay comes nearest the target; each net takes one SRAM buffer.
+  A second pass taps again with each buffer's measured delay.
+* The SRAMs hang ahead of the inferred gates, so the latest net of their
+  branch can still be early by a gate's delay: on layout 8 engine 0's lists
+  SRAM arrived 11 ps before the first register and set the skew at 63.1 ps.
+  An SRAM still more than 8 ps early gets a BUFx4f ahead of its buffer
+  (``sram_clkbuf_delay_N``), and only those chains are tapped again, in up to
+  two rounds.
 
 Margins
 -------

@@ -45,6 +45,46 @@ source $::env(PNR_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Strengthen the tree buffers whose loads see slow edges
+# The tree builder meets its slew target on its own estimate, but below the
+# inferred clock gates some of its first buffers drive 100 um or more to leaf
+# buffers at both ends of their registers' spread. Layout 8 routed eight such
+# inputs 50 to 57 ps at the slow corner, where the estimate read 43 to 45 ps,
+# against a limit of 50 ps. A buffer whose worst load reads over 40 ps here
+# takes the next drive strength, in up to two rounds. The stronger buffer
+# speeds its branch by a few picoseconds, well inside the skew limit.
+set stronger [dict create BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set strengthened 0
+for {set round 0} {$round < 2} {incr round} {
+  set swaps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf_* [$inst getName]] || ![dict exists $stronger $master]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > 40.0} {
+      lappend swaps $inst [dict get $stronger $master]
+    }
+  }
+  foreach {inst master} $swaps {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  incr strengthened [expr {[llength $swaps] / 2}]
+  if {[llength $swaps] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "Clock repair: $strengthened tree buffers strengthened"
+
 # Take the median register arrival as the SRAMs' target
 set register_arrivals {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -85,8 +125,7 @@ foreach entry $::sram_clock_pins {
   incr count
 }
 
-proc tap_buffers {buffers target} {
-  set taken {}
+proc tap_buffers {buffers target {taken {}}} {
   foreach entry $buffers {
     lassign $entry buffer iterm nets delay
     lassign [$iterm getAvgXY] found x y
@@ -148,6 +187,71 @@ foreach entry $buffers {
 tap_buffers $measured $target
 detailed_placement
 estimate_parasitics -placement
+
+# Delay the SRAMs that still arrive early
+# The SRAMs hang on their engine's gated branch, ahead of the clock gates
+# that synthesis inferred for register enables, so the latest net of that
+# branch near an SRAM can still be too early by a gate's delay. Layout 8
+# routed engine 0's lists SRAM 11 ps before the first register. An SRAM more
+# than 8 ps early gets a small buffer ahead of its own, named
+# sram_clkbuf_delay_N, and the chain is tapped again with its measured delay,
+# in up to two rounds.
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set delays 0
+for {set round 0} {$round < 2} {incr round} {
+  set measured_before $measured
+  set chains {}
+  set early 0
+  foreach entry $measured {
+    lassign $entry head iterm nets delay
+    set arrival [get_property [get_pins "[[$iterm getInst] getName]/clk"] arrival_max_rise]
+    if {$arrival < $target - 8.0} {
+      set input [$head findITerm A]
+      set parent [$input getNet]
+      set delay_buffer [odb::dbInst_create $block $delay_master "sram_clkbuf_delay_$delays"]
+      set net [odb::dbNet_create $block "sram_clkdelay_net_$delays"]
+      $net setSigType CLOCK
+      $input disconnect
+      $input connect $net
+      [$delay_buffer findITerm Y] connect $net
+      [$delay_buffer findITerm A] connect $parent
+      $delay_buffer setLocation {*}[$head getLocation]
+      $delay_buffer setPlacementStatus PLACED
+      set head $delay_buffer
+      incr delays
+      incr early
+    }
+    lappend chains [list $head $iterm $nets $delay]
+  }
+  if {$early == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Tap the delayed chains again, and keep the others on their nets
+  set measured {}
+  set delayed {}
+  set taken {}
+  foreach entry $chains old $measured_before {
+    lassign $entry head iterm nets delay
+    set parent [[$head findITerm A] getNet]
+    if {$head eq [lindex $old 0]} {
+      lappend taken $parent
+      lappend measured $entry
+      continue
+    }
+    set sram_pin [get_pins "[[$iterm getInst] getName]/clk"]
+    set delay [expr {[get_property $sram_pin arrival_max_rise] - [net_arrival $parent]}]
+    lappend measured [list $head $iterm $nets $delay]
+    lappend delayed [list $head $iterm $nets $delay]
+  }
+  tap_buffers $delayed $target $taken
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Clock repair: round [expr {$round + 1}], $early SRAMs early, delayed"
+}
+puts "Clock repair: $delays SRAM delay buffers"
 
 # Report the SRAM arrivals against the target
 set sram_arrivals {}

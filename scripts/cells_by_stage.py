@@ -38,7 +38,7 @@ REPAIR_STAGES = ("placement_repair", "timing_repair", "ports", "hold")
 
 # Names that the layout gives its cells
 SCAN_NAME = re.compile(r"_qinv$")
-SRAM_CLOCK_NAME = re.compile(r"^sram_clkbuf_\d+$")
+SRAM_CLOCK_NAME = re.compile(r"^sram_clkbuf_(delay_)?\d+$")
 LEAF_NAME = re.compile(r"^clkbuf_leaf_")
 TRUNK_NAME = re.compile(r"^(clkbuf_|clkload\d+$)")
 HOLD_NAME = re.compile(r"^hold\d+$")
