@@ -17,6 +17,13 @@ module reset_sync (
   end
 
   // Bypass in test mode
-  assign rst = test_mode ? ~rst_n_pin : held;
+  // The pin passes a gate with test_mode of its own, on a kept wire, so that
+  // with test_mode held at 0 nothing behind that gate depends on the pin.
+  // Merged into one choice with the held reset, synthesis had added the
+  // redundant term (pin and held reset) of a hazard-free multiplexer, which
+  // kept a path from the pin into every register that the reset clears.
+  (* keep *) logic bypass;
+  assign bypass = test_mode & ~rst_n_pin;
+  assign rst = bypass | (~test_mode & held);
 
 endmodule
