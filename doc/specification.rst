@@ -814,7 +814,9 @@ two-flop synchronizers, with the data held still while the request is up.
 
 Each reset passes through ``reset_sync``, two flip-flops that assert and release
 on the clock edge. In ``test_mode`` the pin drives the synchronized reset
-directly. Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+directly, through a gate with ``test_mode`` on a kept wire of its own, so that
+with ``test_mode`` at 0 the pin reaches only the synchronizer's first stage,
+as sign-off's reset crossing check asks. Every flip-flop has a synchronous reset or none, because no ASAP7 scan
 flip-flop has an asynchronous one. While the synchronized core reset is
 asserted, every clock-gate enable is forced on, so that synchronous resets reach
 the flip-flops behind the gates. The stream ready and valid output flip-flops

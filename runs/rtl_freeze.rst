@@ -144,6 +144,14 @@ Registers are counted by ``make size-by-unit-synth``.
        a still input).
      - 35,840
      - 180,358
+   * - ``c432759``
+     - The reset synchronizer's test bypass passes a gate of its own on a
+       kept wire (sign-off's reset crossing: synthesis had merged the
+       bypass into a hazard-free multiplexer whose redundant term left a
+       path from ``core_rst_n`` into 3,329 registers with ``test_mode`` at
+       0). No register changes.
+     - 35,840
+     - 179,620
 
 The outline stays as frozen. The standard cells went from 190,560 to 180,358
 and the registers from 39,998 to 35,840. The cell counts between steps move by
