@@ -171,7 +171,17 @@ class Generator:
 
     # Write a port delay as a number against the clock's edge, both sides
     # from the same corner's mean
+    # An input's delay may also stand without a clock, as the maximum of a
+    # port that only a set_max_delay bounds, and either form may add to the
+    # port's other delay with -add_delay.
     def delay(self, command, words, loop):
+        add = ""
+        if ("bare", "-add_delay") in words:
+            words = [word for word in words if word != ("bare", "-add_delay")]
+            add = " -add_delay"
+        if (command == "set_input_delay" and len(words) == 3 and words[0] in (("bare", "-min"), ("bare", "-max"))
+                and NUMBER.fullmatch(words[1][1])):
+            return f"{command} {words[0][1]} {words[1][1]}{add} {self.word(*words[2], loop)}"
         if words[:2] != [("expand", ""), ("bare", "$outside")] or self.outside is None:
             raise Refused(f"{command} without {{*}}$outside from at_mean_arrival")
         words = words[2:]
@@ -181,7 +191,7 @@ class Generator:
         budget = float(words[1][1])
         mean = self.arrivals[self.outside]
         value = budget + mean if command == "set_input_delay" else budget - mean
-        return f"{command} -clock {self.outside} {side} {value:.3f} {self.word(*words[2], loop)}"
+        return f"{command} -clock {self.outside} {side} {value:.3f}{add} {self.word(*words[2], loop)}"
 
     # Turn one command into lines of plain SDC, or refuse it
     def command(self, text, loop, plain):
