@@ -61,7 +61,9 @@ def read_figures(path):
                 direction, side, name, group, slack = fields[1:6]
                 figures["ports"].setdefault((direction, side, name), {})[group] = float(slack)
             elif kind == "open":
-                figures["open"].add((fields[1], fields[2]))
+                # check_setup names a kind in the singular for one item and in
+                # the plural for more, so compare the kinds in the plural
+                figures["open"].add((re.sub(r"(endpoint|port|pin|clock|net)(?=_|$)", r"\1s", fields[1]), fields[2]))
             else:
                 raise ValueError(f"{path}: unknown line: {line.strip()}")
     return figures
@@ -76,6 +78,11 @@ def read_log(path):
         for line in lines:
             if line.startswith("time_handoff: wrote") and "figures" in line:
                 finished = True
+            elif re.match(r"\[WARNING STA-9736\].*set_input_delay: a delay with no -clock", line):
+                # apb_presetn's maximum has no clock in the source constraints
+                # too, where the views sessions give the same warning: its
+                # setup is bounded by a set_max_delay from the port alone
+                continue
             elif re.match(r"\[(WARNING|ERROR)|Error|Warning(?!: There)", line):
                 problems.append(line.strip())
     if not finished:

@@ -227,7 +227,11 @@ def main():
             commands = [line for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
             tcl = [line for line in commands if re.search(r"\$|^\s*(source|set|proc|for|foreach|if)\b|/opt/|at_mean_arrival|-reference_pin", line)]
             delays = [line for line in commands if re.match(r"set_(input|output)_delay\s", line)]
-            plain = [line for line in delays if re.match(r"set_(input|output)_delay -clock \w+ -(min|max) -?\d+\.\d+ \[get_ports ", line)]
+            # A clocked delay, or an input's maximum without a clock, each
+            # with -add_delay or not
+            plain = [line for line in delays
+                     if re.match(r"set_(input|output)_delay -clock \w+ -(min|max) -?\d+\.\d+( -add_delay)? \[get_ports ", line)
+                     or re.match(r"set_input_delay -max -?\d+(\.\d+)?( -add_delay)? \[get_ports ", line)]
             say(f"{label} constraints: {len(delays)} port delays, {len(plain)} of them plain numbers, {len(tcl)} lines that need Tcl")
             for line in tcl[:3]:
                 failures.append(f"the {label} constraints still need Tcl: {line.strip()[:80]}")
