@@ -127,6 +127,24 @@ macros'.
      -
      - 0
      - 62,349
+   * - :doc:`layout_9`
+     - ``5e12e7a``
+     - final
+     - 0
+     - 0
+     - +6.5
+     - 3 edges
+     - 0
+     - 62,568
+   * - :doc:`layout_9`, layout 10
+     - ``c432759``
+     - final
+     - 0
+     - 0
+     - +5.1
+     - 4 edges
+     - 0
+     - 62,076
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
