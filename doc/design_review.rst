@@ -210,8 +210,10 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        its own (1,409 buffers for 6,446), the chains are stitched again by
        clock leaf once the tree stands, and the routed design is repaired on
        its extraction in place of wide margins before routing.
-     - ``make cells-by-stage``, ``runs/cells_by_stage_1.0`` and
-       ``runs/layout_7``.
+     - ``make cells-by-stage``, ``runs/cells_by_stage_1.0``,
+       ``runs/layout_7`` and ``runs/layout_9`` (release 1.1's layout 10:
+       266,114 cells, 35,844.4 um², 7.8% below release 1.0, short of the
+       aim of 15%).
    * - A2
      - Engines 2 and 3 place four fifths of their cells in the south band,
        far from their SRAMs.
@@ -243,8 +245,9 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
      - The crossing's staging, configuration and snapshot words sit behind
        clock gates of their own, and the track output registers load only
        with a beat.
-     - ``runs/idle_power_1.0`` for the classes. The idle window of the
-       routed release 1.1 layout is not yet measured (``runs/layout_7``).
+     - ``runs/idle_power_1.0`` for the classes, and ``make
+       check-power-ratio`` on release 1.1's layout 10: idle 2.21 mW, 4.9%
+       of full load (``runs/layout_9``).
    * - P1
      - Removing a refit pipeline register moves the rescored push earlier,
        and the locked cases expect a loop of exactly 28 cycles.
@@ -270,7 +273,9 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
      - Cutting full-load power while idle stays raises the idle ratio.
      - serious
      - Idle power is a case of its own (A5).
-     - Both power windows of the routed layout, not yet run for release 1.1.
+     - Both power windows of the routed layout (``make check-power-ratio``):
+       on release 1.1's layout 10, full load 45.0 mW and idle 2.21 mW, 4.9%
+       (``runs/layout_9``).
    * - P5
      - Hold and scan-order gains do not show at placement.
      - moderate
