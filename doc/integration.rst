@@ -6,11 +6,12 @@ accelerator. Four copies are planned, one per detector quadrant, each behind
 its track finders. The block is one flat hard macro with its own power grid up
 to M9.
 
-The figures in these notes are those of release 1.0, the layout of
-``a9e5cd7``. The views of the release 1.1 candidate have not been made. Its
-pins, outline, grid and clock root are release 1.0's. While ``trk_tvalid`` is
-low its track data hold the last beat in place of zeros (Interface,
-Ports), and its idle power is 2.28 mW against 5.29 mW (``runs/layout_7``).
+The figures in these notes are those of release 1.1, layout 10 of commit
+``c432759`` (``runs/layout_9``), where a section doesn't name another layout.
+Its pins, outline, grid and clock root are release 1.0's. Against release
+1.0, the track data hold the last beat while ``trk_tvalid`` is low, in place of
+zeros (Interface, Ports), and ``apb_presetn`` has a hold check into the APB
+side's reset synchronizer (Resets).
 
 Hand-off views
 --------------
@@ -60,8 +61,8 @@ Each timing view holds the long-life grade's derates already. Don't derate the
 block's cell again at the top. The views leave out the exceptions that name
 pins inside the block, which are the crossing bounds between the two clocks.
 
-The figures below come from ``make views`` on the layout of ``a9e5cd7``
-(``runs/layout_6``). Clock-to-output is the first entry of each table,
+The figures below come from ``make views`` on layout 10 of ``c432759``
+(``runs/layout_9``). Clock-to-output is the first entry of each table,
 at the lightest load, over the outputs of both clocks.
 
 .. list-table::
@@ -72,22 +73,25 @@ at the lightest load, over the outputs of both clocks.
      - Slow
      - Fast
    * - Worst setup slack in the session
-     - +22.8 ps
-     - +207.1 ps
+     - +14.8 ps
+     - +208.8 ps
    * - Worst hold slack in the session
-     - +20.1 ps
-     - +8.4 ps
+     - +16.6 ps
+     - +5.1 ps
    * - Clock-to-output, late
-     - 253.1 to 653.2 ps
-     - 137.6 to 359.5 ps
+     - 381.6 to 1,105.2 ps
+     - 213.9 to 565.4 ps
    * - Least period, ``core_clk`` and ``apb_pclk``
-     - 886.2 ps and 1,589.9 ps
-     - 520.5 ps and 782.8 ps
+     - 894.2 ps and 2,216.4 ps
+     - 523.0 ps and 1,102.3 ps
 
 The check found all 464 port bits of the netlist as pins of the abstract and of
 both timing views, both clocks as clock pins, and every one of the 396
-clock-to-output arcs of the fast view 42 to 49% below the slow one. It fails a
-fast figure within 5% of the slow one.
+clock-to-output arcs of the fast view 40 to 49% below the slow one. It fails a
+fast figure within 5% of the slow one. On release 1.0's layout the late
+clock-to-output ran from 253.1 to 653.2 ps slow and 137.6 to 359.5 ps fast;
+which outputs moved on layout 10 was not traced, and every output path meets
+its budget in the hand-off check below.
 
 Two trials on the layout of 13:16 UTC, at ``48ae0a7``, show what the sessions
 guard against. A fast view written in one session with both corners loaded
@@ -132,12 +136,12 @@ one for hold. For an output the router takes the early arrival for setup and
 the late one for hold, and credits the tree that the launching register shares
 with the reference, while OpenSTA takes the late arrival for setup and the
 early one for hold, with no credit. On this layout the reference's late arrival
-lies 47.8 ps past the mean at the slow corner on ``core_clk``, so the port
+lies 48.7 ps past the mean at the slow corner on ``core_clk``, so the port
 checks of the two forms differ by that much. The plain numbers keep the budgets
 as written in any timer.
 
 Time each corner with its own file, setup and hold alike. The means of the two
-corners lie 174.6 ps apart on ``core_clk`` and 54.1 ps on ``apb_pclk``, so a
+corners lie 170.6 ps apart on ``core_clk`` and 92.7 ps on ``apb_pclk``, so a
 file timed at the other corner moves every port check by that much and shows
 misses that aren't there. Both modes take the same means, since neither
 ``scan_en`` nor ``test_mode`` selects a path of the clock network.
@@ -177,11 +181,16 @@ time the source constraints, and fails when one of these checks fails.
    * - Messages
      - A session prints an error or a warning, or stops early.
 
-The figures below come from ``make views`` on the layout of commit
-``a9e5cd7``, the closed layout in ``build/pnr``. Every port path of the
+The figures below come from ``make views`` on layout 10 of commit
+``c432759``, the closed layout in ``build/pnr``. Every port path of the
 functional mode came within 0.001 ps of the views session's after the shift,
 and the worst paths between registers matched exactly. No check misses in
-either mode at either corner.
+either mode at either corner. In the functional mode the timer's set-up
+check lists ``apb_presetn`` and ``core_rst_n`` as inputs without a clocked
+input delay, and ``u_core_reset.meta`` as unconstrained, since only a
+``set_max_delay`` bounds its port; the views session lists the same. ``apb_presetn``'s maximum stands without a
+clock, beside a clocked minimum, and the timer warns once on it (STA-9736),
+in the views sessions too.
 
 .. list-table::
    :header-rows: 1
@@ -194,65 +203,66 @@ either mode at either corner.
      - To outputs
      - Views session, all
    * - Functional, slow, setup
-     - 22.8
-     - 22.8
-     - 75.1
-     - 70.2
-     - 22.8
+     - 14.8
+     - 14.8
+     - 62.4
+     - 67.3
+     - 14.8
    * - Functional, slow, hold
-     - 20.1
-     - 20.1
-     - 81.5
-     - 64.7
-     - 20.1
+     - 16.6
+     - 16.6
+     - 101.9
+     - 69.4
+     - 16.6
    * - Functional, fast, setup
-     - 229.4
-     - 388.5
-     - 229.4
-     - 233.1
-     - 207.1
+     - 230.3
+     - 386.0
+     - 230.5
+     - 230.3
+     - 208.8
    * - Functional, fast, hold
-     - 8.4
-     - 8.4
-     - 28.8
-     - 27.5
-     - 8.4
+     - 5.1
+     - 5.1
+     - 37.4
+     - 29.6
+     - 5.1
    * - Shift, slow, setup
-     - 5240.8
-     - 9008.9
-     - 5240.8
-     - 6586.1
+     - 4487.7
+     - 7783.6
+     - 4487.7
+     - 5991.4
      - not timed
    * - Shift, slow, hold
-     - 20.1
-     - 20.1
-     - 79.7
-     - 64.7
+     - 16.6
+     - 16.6
+     - 101.9
+     - 69.4
      - not timed
    * - Shift, fast, setup
-     - 6135.5
-     - 9479.5
-     - 6135.5
-     - 6792.0
+     - 5754.0
+     - 8897.7
+     - 5754.0
+     - 6501.6
      - not timed
    * - Shift, fast, hold
-     - 8.4
-     - 8.4
-     - 28.8
-     - 27.5
+     - 5.1
+     - 5.1
+     - 37.4
+     - 29.6
      - not timed
 
-The views session's worst setup at the fast corner, 207.1 ps, is a port path,
-which it times against the reference register instead of the mean. With the
+The views session's worst setup at the fast corner, 208.8 ps, is a port path,
+which it times against the reference register instead of the mean. On release
+1.0's layout, with the
 ``-max`` number of the ``trk_*`` inputs in ``ambiguity_solver_func_slow.sdc``
 raised by 50 ps, the check failed on ``trk_tready``, 50.0 ps off the views
 session's path after the shift.
 
-OpenSTA 3.1 reads all four files with the netlist and the SPEF without an
-error. In the functional mode its worst setup slack between registers came
-within 0.5 ps of the router's at the slow corner and 0.1 ps at the fast one.
-In the shift mode it leaves 70,039 endpoints untimed, as the next section
-explains.
+On release 1.0's layout OpenSTA 3.1 read all four files with the netlist and
+the SPEF without an error, and in the functional mode its worst setup slack
+between registers came within 0.5 ps of the router's at the slow corner and
+0.1 ps at the fast one; that comparison was not repeated on layout 10. In the
+shift mode OpenSTA leaves endpoints untimed, as the next section explains.
 
 Scan shift timing
 ~~~~~~~~~~~~~~~~~
@@ -275,7 +285,7 @@ both edges. The router's timer keeps the arc without a condition in both modes.
 
    * - Session
      - Timer and cell models
-     - Shift mode on the layout of ``a9e5cd7``
+     - Shift mode on layout 10
    * - The router's sessions, among them the hand-off check of ``make views``
      - The router's timer, the kit's Liberty
      - Every endpoint timed (the table above).
@@ -286,14 +296,17 @@ both edges. The router's timer keeps the arc without a condition in both modes.
        at FF, the functional mode's figures. Setup +5,257 ps at SS.
    * - OpenROAD or OpenSTA with the kit's Liberty
      - OpenSTA
-     - 70,039 endpoints untimed, every register clock pin with a clock.
+     - 63,652 endpoints untimed, every register clock pin with a clock
+       (70,039 on release 1.0's layout).
 
 The count comes from ``scripts/untimed_registers.tcl`` run in OpenROAD 26Q2 on
-the final DEF of ``a9e5cd7`` at the slow corner, without the extracted wires,
-since wires set no constant and so change no count. The same script in the router left no endpoint untimed
-in the shift mode. In the functional mode OpenROAD leaves 3 untimed, the first
-flops of the three reset synchronizers, whose reset ports carry only a
-``set_max_delay``.
+the final DEF of layout 10 at the slow corner, without the extracted wires,
+since wires set no constant and so change no count. On release 1.0's layout
+the same script in the router left no endpoint untimed in the shift mode; it
+was not run in the router on layout 10. In the functional mode OpenROAD
+leaves 1 untimed, the first flop of the core reset's synchronizer, whose
+port carries only a ``set_max_delay`` (3 on release 1.0, before the APB
+reset's minimum delay).
 
 .. list-table::
    :header-rows: 1
@@ -303,31 +316,33 @@ flops of the three reset synchronizers, whose reset ports carry only a
      - Untimed in shift
      - Untimed in functional
    * - The six engines
-     - 57,438
+     - 50,482
      - 0
    * - Egress
-     - 7,278
+     - 7,098
      - 0
    * - Ingress
-     - 3,787
+     - 3,717
      - 0
    * - Top level: synthesis's gate enables and output ports
-     - 1,011
+     - 1,102
      - 0
    * - Configuration crossing, inputs fed from gated registers
-     - 513
+     - 1,245
      - 0
    * - Frame timer
-     - 12
+     - 8
      - 0
    * - Reset synchronizers
      - 0
-     - 3
+     - 1
    * - Total
-     - 70,039
-     - 3
+     - 63,652
+     - 1
 
-By pin, the 70,039 are 38,296 scan inputs and 27,960 data inputs of
+The configuration crossing's count rose from 513 on release 1.0, since its
+words now sit behind clock gates of their own. By pin on release 1.0's
+layout, the 70,039 were 38,296 scan inputs and 27,960 data inputs of
 registers, 852 enables of clock gates, 2,772 inputs of the 42 SRAMs and 159
 output ports (``trk_*`` and 14 of the 15 ``scan_out`` ports on ``core_clk``).
 An ungated register is untimed where all its inputs come from gated ones.
@@ -360,7 +375,7 @@ no longer constant, so OpenSTA keeps their rising arc. The change adds
 checks and removes none: every constant of the stock constraints stays except
 on the loads of ``scan_en`` other than the flip-flops, which are then timed
 with either value, and ``scan_en`` is checked at the gates against the shift
-clock. It has not been tried in sign-off or in the router. In OpenROAD on the same layout this left no endpoint
+clock. It has not been tried in sign-off or in the router. In OpenROAD on release 1.0's layout this left no endpoint
 untimed. The clock of the gated register that was compared
 (``base_3[0]`` of engine 0's scorer) arrived at 242.47 ps, as in the router,
 without wires. On the extracted wires the slow corner's worst hold slack was
@@ -425,25 +440,25 @@ the mean arrival in the table, and allow for the block's own skew around it.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - ``core_clk`` at the block's registers and SRAMs, layout 6
+   * - ``core_clk`` at the block's registers and SRAMs, layout 10
      - Slow
      - Fast
    * - Mean arrival, between early and late (hand-off SDC)
-     - 426.9 ps
-     - 252.2 ps
+     - 419.0 ps
+     - 248.4 ps
    * - Insertion delay, late, derated
-     - 451.5 to 502.9 ps
-     - 262.8 to 300.7 ps
+     - 443.4 to 500.2 ps
+     - 259.2 to 299.8 ps
    * - Skew
-     - 51.4 ps
-     - 37.9 ps
+     - 56.8 ps
+     - 40.6 ps
    * - Worst clock transition
-     - 48.6 ps
-     - 38.2 ps
+     - 48.7 ps
+     - 37.1 ps
 
-The mean arrival of ``apb_pclk`` is 139.2 ps slow and 85.1 ps fast. The
-figures come from ``make check-clock-skew`` and ``make views`` on the layout
-of ``a9e5cd7``.
+The mean arrival of ``apb_pclk`` is 244.6 ps slow and 151.9 ps fast. The
+figures come from ``make check-clock-skew`` and ``make views`` on layout 10
+of ``c432759``.
 
 Resets
 ------
@@ -454,6 +469,12 @@ low for at least 16 ``core_clk`` cycles and ``apb_presetn`` for at least 4
 alone. The track finders and the host DMA need no reset when the block is
 reset: the block finds the next whole event on each input stream by itself,
 and its stream outputs go low on a clock edge.
+
+The constraints bound each reset port to one core period at its
+synchronizers. ``apb_presetn`` also has a hold check from the ``apb_pclk``
+edge into the APB side's synchronizer, as the tester drives it in scan shift,
+so that the layout pads that path. Drive it from a register on ``apb_pclk``, or
+give it at least the hold that the hand-off SDC's minimum asks.
 
 Port timing
 -----------
@@ -506,13 +527,13 @@ chip, since their drops add. The block's own drop, with ideal supplies on the
 rails, since the block was judged with all of them fed.
 
 With no traffic and both clocks running at the root, the standard cells draw
-11.0% of their full-load power (5.29 mW against 48.0 mW) at the typical
-corner (``make check-power-ratio`` on the routed netlist of layout 6, the
+4.9% of their full-load power (2.21 mW against 45.0 mW) at the typical
+corner (``make check-power-ratio`` on the routed netlist of layout 10, the
 testbench's
 workload window from 1,374 to 36,403 ns against its idle window from 36,405 to
 58,221 ns, both with both clocks running at the root). In the idle window the
-registers take 2.37 mW and the clock tree 1.84 mW. Size the rack's idle budget
-on that figure.
+registers take 0.26 mW, the clock tree 0.97 mW and leakage 0.93 mW. Size
+the rack's idle budget on that figure (release 1.0: 5.29 mW).
 
 Four copies
 -----------
