@@ -159,7 +159,8 @@ synthesis and placement of a term unit and the fit solver alone, is in
 :doc:`refit_products`.
 
 Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
-:doc:`signoff_3`, :doc:`signoff_4`. The RTL freeze and its outline are in :doc:`rtl_freeze`,
+:doc:`signoff_3`, :doc:`signoff_4`, and :doc:`signoff_5`, release 1.1's whole run,
+which the out-of-memory killer stopped nine groups in. The RTL freeze and its outline are in :doc:`rtl_freeze`,
 and the changes to it for release 1.1 in :doc:`register_recovery`.
 
 The cells of release 1.0's layout by the stage that added them are counted in
