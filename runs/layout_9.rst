@@ -305,6 +305,12 @@ working copy for the project's own checks.
    CLOCK LAYERS PASS, VT MIX PASS (SLVT 24.0% of the logic cells)
    SCAN SHIFT PASS, XPROP PASS (the RTL and the final netlist)
 
+.. image:: ../doc/images/routed_1_1.png
+   :alt: Layout 10, routed
+
+The picture is drawn from layout 10's final DEF by ``scripts/layout_picture.py``
+(``make final`` writes it as ``build/pnr/final.png``), here at half its size.
+
 The standard-cell area is 7.8% below release 1.0 and the cell count 9.1%,
 against the aim of 15%. The router's repair after routing read +8.7 ps of
 setup and made no round, so the narrow-hold padding of layout 9 did not
