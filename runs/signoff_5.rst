@@ -78,12 +78,41 @@ The killed whole run of ``708143c`` (layout 9) had also passed ``equiv``,
 6 of 6 items, before it was stopped to take in the reset bypass, since it had
 failed ``crossings`` (:doc:`layout_9`).
 
+Slack and electrical on layout 10
+---------------------------------
+
+``signoff run ... --only slack,electrical,routing,ir -j 2`` in the working
+copy on layout 10, started beside the CI rehearsal. Slack and electrical
+ended; routing, ir and the power and activity steps that ir needs had not
+ended when the session closed, and are not judged here.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 2454 s
+     fail slew/func/SS: 10 pins over; worst rebuffer118329/A 0.2479 ns (at most 0.09)
+     fail slew/func/TT: 10 pins over; worst rebuffer118329/A 0.1583 ns (at most 0.09)
+     fail slew/func/FF: 10 pins over; worst rebuffer118329/A 0.1128 ns (at most 0.09)
+     (the same 10 pins in the shift mode)
+   PASS  slack        36 of 36 items passed, 2458 s
+
+The run wrote no report, since it did not end. The least slacks in the slack
+group's setup and hold reports are: functional setup +18.2 ps at SS,
++139.4 ps at TT, +206.4 ps at FF; hold +16.7 ps at SS, +9.4 ps at TT,
++5.1 ps at FF; the shift mode's setup +4,514.5 ps at SS, and its hold as in
+the functional mode.
+
+The 10 pins are the driver and the nine loads of ``net102955``, which
+placement repair gave to an HB1xp67 (``rebuffer102971``). The router's
+extraction after routing read no pin at its limits, so its repair left the
+net alone. It stands in ``signoff/pending``; a fix would keep HB1xp67 out of
+placement repair, or mend the net by an ECO on the routed database, and then
+run the whole sign-off again.
+
 Not run on layout 10
 --------------------
 
-gatesim, equiv, rtl, macros, drc, lvs, power, corners, parasitics, clocks,
-goals and the record, and whatever of slack, electrical, routing and ir the
-section below does not list. The project's own checks on layout 10 all pass
+gatesim, equiv, rtl, macros, drc, lvs, power, ir, routing, corners,
+parasitics, clocks, goals and the record. The project's own checks on layout 10 all pass
 (:doc:`layout_9`): final netlist equivalence, clock skew and transition, Vt
 mix, clock layers, idle ratio, scan shift, unknown values and the hand-off
 views.
