@@ -338,3 +338,7 @@ the aim of 15% for full load. The clock tree below the root gates draws
 0.8 mW more than on layout 7, of which the stronger tree buffers and the SRAM
 delay buffers are a part; the rest follows the tree that each placement
 gets, which was not traced further.
+
+Sign-off's slack group passed on layout 10 and its electrical group failed on
+10 pins of one net (:doc:`signoff_5`); the whole run was stopped before it
+ended.
