@@ -82,9 +82,8 @@ Slack and electrical on layout 10
 ---------------------------------
 
 ``signoff run ... --only slack,electrical,routing,ir -j 2`` in the working
-copy on layout 10, started beside the CI rehearsal. Slack and electrical
-ended; routing, ir and the power and activity steps that ir needs had not
-ended when the session closed, and are not judged here.
+copy on layout 10, started beside the CI rehearsal. Slack, electrical and ir
+ended; routing had not ended when the session closed, and is not judged here.
 
 .. code-block:: text
 
@@ -94,6 +93,7 @@ ended when the session closed, and are not judged here.
      fail slew/func/FF: 10 pins over; worst rebuffer118329/A 0.1128 ns (at most 0.09)
      (the same 10 pins in the shift mode)
    PASS  slack        36 of 36 items passed, 2458 s
+   PASS  ir           2 of 2 items passed, 3072 s
 
 The run wrote no report, since it did not end. The least slacks in the slack
 group's setup and hold reports are: functional setup +18.2 ps at SS,
@@ -111,8 +111,8 @@ run the whole sign-off again.
 Not run on layout 10
 --------------------
 
-gatesim, equiv, rtl, macros, drc, lvs, power, ir, routing, corners,
-parasitics, clocks, goals and the record. The project's own checks on layout 10 all pass
+gatesim, equiv, rtl, macros, drc, lvs, power (as a group of its own; ir ran
+on its figures), routing, corners, parasitics, clocks, goals and the record. The project's own checks on layout 10 all pass
 (:doc:`layout_9`): final netlist equivalence, clock skew and transition, Vt
 mix, clock layers, idle ratio, scan shift, unknown values and the hand-off
 views.
