@@ -80,6 +80,7 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export ROUTED_SETUP_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 4
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl

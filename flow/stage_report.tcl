@@ -39,3 +39,9 @@ report_checks -path_delay max -corner slow -to [all_outputs] -fields {slew cap f
 # Report area and electrical limits
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The same limits with test_mode free, as the shift mode sees them
+unset_case_analysis [get_ports test_mode]
+puts "Electrical limits with test_mode free"
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports test_mode]
