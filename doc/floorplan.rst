@@ -307,3 +307,17 @@ extraction read 6 ps more setup slack and 0.9 ps less hold slack than the
 router's on release 1.0 (``runs/signoff_4`` against ``runs/layout_6``), which
 leaves about 3 ps of hold at sign-off. Release 1.0 had aimed at 10 ps of each
 before routing and had no repair after it.
+
+Transitions with test_mode free
+-------------------------------
+
+The layout's constraints hold ``test_mode`` at 0, so a net that only
+``test_mode``'s logic moves is a constant to every repair: none sizes its
+driver, and the sizing of all cells before detailed routing may shrink it.
+Sign-off checks transitions in both modes whatever the case analysis, and on
+layout 10 one net of the configuration registers was left to an HB1xp67 with
+nine loads, at 248 ps at the slow corner against the 90 ps limit. After the
+global route (``flow/grt_repair.tcl``) the case analysis on ``test_mode`` is
+lifted, transitions and loads are repaired, the changed nets are routed again
+and the guides rewritten. The stage reports list the limits with
+``test_mode`` free beside the usual ones.
