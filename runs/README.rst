@@ -145,6 +145,15 @@ macros'.
      - 4 edges
      - 0
      - 62,076
+   * - :doc:`layout_11`
+     - ``7efa33d``
+     - final
+     - 0
+     - 0
+     - +5.2
+     - 4 edges
+     - 0
+     - 62,075
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
@@ -159,8 +168,10 @@ synthesis and placement of a term unit and the fit solver alone, is in
 :doc:`refit_products`.
 
 Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
-:doc:`signoff_3`, :doc:`signoff_4`, and :doc:`signoff_5`, release 1.1's whole run,
-which the out-of-memory killer stopped nine groups in. The RTL freeze and its outline are in :doc:`rtl_freeze`,
+:doc:`signoff_3`, :doc:`signoff_4` (release 1.0), :doc:`signoff_5`, release
+1.1's whole run on layout 10, which the out-of-memory killer stopped nine
+groups in, and :doc:`signoff_6`, release 1.1's whole run on layout 11, which
+passed. The RTL freeze and its outline are in :doc:`rtl_freeze`,
 and the changes to it for release 1.1 in :doc:`register_recovery`.
 
 The cells of release 1.0's layout by the stage that added them are counted in

@@ -151,9 +151,13 @@ Registers are counted by ``make size-by-unit-synth``.
        path from ``core_rst_n`` into 3,329 registers with ``test_mode`` at
        0). No register changes.
      - 35,840
-     - 179,620
+     - 180,294
 
-The outline stays as frozen. The standard cells went from 190,560 to 180,358
-and the registers from 39,998 to 35,840. The cell counts between steps move by
+The outline stays as frozen. The standard cells went from 190,560 to 180,294
+and the registers from 39,998 to 35,840. The last row's count is that of
+``make size-by-unit-synth`` on the synthesis that :doc:`signoff_6` rebuilt
+from ``8041012``, whose synthesis inputs are those of ``c432759``; it matches
+sign-off's own count (``synth_cells``). An earlier version of this table gave
+179,620 there, which that rebuild did not reproduce. The cell counts between steps move by
 up to 2,000 for reasons outside the changed units, because synthesis sizes the
 solver's paths afresh in every run.
