@@ -160,6 +160,28 @@ netlist), in the working copy:
 
 The figures of the views are in the integration notes.
 
+Power of layout 11 (``make check-power-ratio``, typical corner, the bench's
+workload and idle windows, on the routed netlist and extraction; 1,220 s to
+build the netlist bench and 693 s to simulate both windows):
+
+.. code-block:: text
+
+   power_ratio: load: standard cells 45.000 mW (sequential 13.600, combinational 16.400, clock 14.900)
+   power_ratio: idle: standard cells 2.210 mW (sequential 0.263, combinational 0.977, clock 0.965)
+   FIGURE full_load_cell_power_mw 45.000     (release 1.0: 48.000; layout 10: 45.000)
+   FIGURE idle_cell_power_mw 2.210           (release 1.0: 5.290; layout 10: 2.210)
+   FIGURE idle_to_full_ratio 0.0491          (release 1.0: 0.1102)
+   POWER RATIO PASS
+   load: clock tree below the root gates      12.191 mW (layout 10: 12.197)
+   load: registers behind the root gates      13.064 mW
+   load: logic                                15.851 mW (layout 10: 15.857)
+   load: SRAM clock buffers                    0.966 mW
+   idle: leakage, every class                  0.928 mW of 2.206 mW
+
+The repair's four buffers and ten resized cells move no figure at the tool's
+rounding: full-load power stays 6.3% below release 1.0, against the aim of
+15%, and idle power 58% below.
+
 .. image:: ../doc/images/routed_1_1.png
    :alt: Layout 11, routed
 
