@@ -6,8 +6,8 @@ accelerator. Four copies are planned, one per detector quadrant, each behind
 its track finders. The block is one flat hard macro with its own power grid up
 to M9.
 
-The figures in these notes are those of release 1.1, layout 10 of commit
-``c432759`` (``runs/layout_9``), where a section doesn't name another layout.
+The figures in these notes are those of release 1.1, layout 11 of commit
+``7efa33d`` (``runs/layout_11``), where a section doesn't name another layout.
 Its pins, outline, grid and clock root are release 1.0's. Against release
 1.0, the track data hold the last beat while ``trk_tvalid`` is low, in place of
 zeros (Interface, Ports), and ``apb_presetn`` has a hold check into the APB
@@ -61,8 +61,8 @@ Each timing view holds the long-life grade's derates already. Don't derate the
 block's cell again at the top. The views leave out the exceptions that name
 pins inside the block, which are the crossing bounds between the two clocks.
 
-The figures below come from ``make views`` on layout 10 of ``c432759``
-(``runs/layout_9``). Clock-to-output is the first entry of each table,
+The figures below come from ``make views`` on layout 11 of ``7efa33d``
+(``runs/layout_11``). Clock-to-output is the first entry of each table,
 at the lightest load, over the outputs of both clocks.
 
 .. list-table::
@@ -73,24 +73,24 @@ at the lightest load, over the outputs of both clocks.
      - Slow
      - Fast
    * - Worst setup slack in the session
-     - +14.8 ps
-     - +208.8 ps
+     - +14.9 ps
+     - +208.3 ps
    * - Worst hold slack in the session
-     - +16.6 ps
-     - +5.1 ps
+     - +16.9 ps
+     - +5.2 ps
    * - Clock-to-output, late
-     - 381.6 to 1,105.2 ps
-     - 213.9 to 565.4 ps
+     - 381.9 to 1,108.3 ps
+     - 214.0 to 568.3 ps
    * - Least period, ``core_clk`` and ``apb_pclk``
-     - 894.2 ps and 2,216.4 ps
-     - 523.0 ps and 1,102.3 ps
+     - 894.1 ps and 2,225.8 ps
+     - 519.5 ps and 1,107.4 ps
 
 The check found all 464 port bits of the netlist as pins of the abstract and of
 both timing views, both clocks as clock pins, and every one of the 396
 clock-to-output arcs of the fast view 40 to 49% below the slow one. It fails a
 fast figure within 5% of the slow one. On release 1.0's layout the late
 clock-to-output ran from 253.1 to 653.2 ps slow and 137.6 to 359.5 ps fast;
-which outputs moved on layout 10 was not traced, and every output path meets
+which outputs moved on release 1.1 was not traced, and every output path meets
 its budget in the hand-off check below.
 
 Two trials on the layout of 13:16 UTC, at ``48ae0a7``, show what the sessions
@@ -136,12 +136,12 @@ one for hold. For an output the router takes the early arrival for setup and
 the late one for hold, and credits the tree that the launching register shares
 with the reference, while OpenSTA takes the late arrival for setup and the
 early one for hold, with no credit. On this layout the reference's late arrival
-lies 48.7 ps past the mean at the slow corner on ``core_clk``, so the port
+lies 49.1 ps past the mean at the slow corner on ``core_clk``, so the port
 checks of the two forms differ by that much. The plain numbers keep the budgets
 as written in any timer.
 
 Time each corner with its own file, setup and hold alike. The means of the two
-corners lie 170.6 ps apart on ``core_clk`` and 92.7 ps on ``apb_pclk``, so a
+corners lie 170.5 ps apart on ``core_clk`` and 92.7 ps on ``apb_pclk``, so a
 file timed at the other corner moves every port check by that much and shows
 misses that aren't there. Both modes take the same means, since neither
 ``scan_en`` nor ``test_mode`` selects a path of the clock network.
@@ -181,8 +181,8 @@ time the source constraints, and fails when one of these checks fails.
    * - Messages
      - A session prints an error or a warning, or stops early.
 
-The figures below come from ``make views`` on layout 10 of commit
-``c432759``, the closed layout in ``build/pnr``. Every port path of the
+The figures below come from ``make views`` on layout 11 of commit
+``7efa33d``, the closed layout in ``build/pnr``. Every port path of the
 functional mode came within 0.001 ps of the views session's after the shift,
 and the worst paths between registers matched exactly. No check misses in
 either mode at either corner. In the functional mode the timer's set-up
@@ -203,55 +203,55 @@ in the views sessions too.
      - To outputs
      - Views session, all
    * - Functional, slow, setup
-     - 14.8
-     - 14.8
-     - 62.4
-     - 67.3
-     - 14.8
+     - 14.9
+     - 14.9
+     - 61.6
+     - 68.6
+     - 14.9
    * - Functional, slow, hold
-     - 16.6
-     - 16.6
-     - 101.9
-     - 69.4
-     - 16.6
+     - 16.9
+     - 16.9
+     - 101.4
+     - 68.8
+     - 16.9
    * - Functional, fast, setup
-     - 230.3
-     - 386.0
-     - 230.5
-     - 230.3
-     - 208.8
+     - 230.0
+     - 389.5
+     - 230.0
+     - 231.1
+     - 208.3
    * - Functional, fast, hold
-     - 5.1
-     - 5.1
-     - 37.4
-     - 29.6
-     - 5.1
+     - 5.2
+     - 5.2
+     - 36.9
+     - 29.5
+     - 5.2
    * - Shift, slow, setup
-     - 4487.7
-     - 7783.6
-     - 4487.7
-     - 5991.4
+     - 4500.9
+     - 7774.0
+     - 4500.9
+     - 5987.8
      - not timed
    * - Shift, slow, hold
-     - 16.6
-     - 16.6
-     - 101.9
-     - 69.4
+     - 16.9
+     - 16.9
+     - 101.4
+     - 68.8
      - not timed
    * - Shift, fast, setup
-     - 5754.0
-     - 8897.7
-     - 5754.0
-     - 6501.6
+     - 5760.1
+     - 8892.6
+     - 5760.1
+     - 6498.3
      - not timed
    * - Shift, fast, hold
-     - 5.1
-     - 5.1
-     - 37.4
-     - 29.6
+     - 5.2
+     - 5.2
+     - 36.9
+     - 29.5
      - not timed
 
-The views session's worst setup at the fast corner, 208.8 ps, is a port path,
+The views session's worst setup at the fast corner, 208.3 ps, is a port path,
 which it times against the reference register instead of the mean. On release
 1.0's layout, with the
 ``-max`` number of the ``trk_*`` inputs in ``ambiguity_solver_func_slow.sdc``
@@ -261,7 +261,7 @@ session's path after the shift.
 On release 1.0's layout OpenSTA 3.1 read all four files with the netlist and
 the SPEF without an error, and in the functional mode its worst setup slack
 between registers came within 0.5 ps of the router's at the slow corner and
-0.1 ps at the fast one; that comparison was not repeated on layout 10. In the
+0.1 ps at the fast one; that comparison was not repeated on release 1.1. In the
 shift mode OpenSTA leaves endpoints untimed, as the next section explains.
 
 Scan shift timing
@@ -285,25 +285,26 @@ both edges. The router's timer keeps the arc without a condition in both modes.
 
    * - Session
      - Timer and cell models
-     - Shift mode on layout 10
+     - Shift mode on layout 11
    * - The router's sessions, among them the hand-off check of ``make views``
      - The router's timer, the kit's Liberty
      - Every endpoint timed (the table above).
-   * - Sign-off (``runs/signoff_4``)
+   * - Sign-off (``runs/signoff_6``)
      - OpenROAD, with sign-off's own copy of the kit's sequential Liberty, in
        which that falling arc has no condition
-     - Every endpoint timed. Hold +19.0 ps at SS, +13.9 ps at TT and +7.7 ps
-       at FF, the functional mode's figures. Setup +5,257 ps at SS.
+     - Every endpoint timed (its constrained group passed). Hold +16.9 ps at
+       SS, +9.4 ps at TT and +5.2 ps at FF, the functional mode's figures.
+       Setup +4,527.6 ps at SS (release 1.0: +5,257 ps).
    * - OpenROAD or OpenSTA with the kit's Liberty
      - OpenSTA
      - 63,652 endpoints untimed, every register clock pin with a clock
        (70,039 on release 1.0's layout).
 
 The count comes from ``scripts/untimed_registers.tcl`` run in OpenROAD 26Q2 on
-the final DEF of layout 10 at the slow corner, without the extracted wires,
+the final DEF of layout 11 at the slow corner, without the extracted wires,
 since wires set no constant and so change no count. On release 1.0's layout
 the same script in the router left no endpoint untimed in the shift mode; it
-was not run in the router on layout 10. In the functional mode OpenROAD
+was not run in the router on layouts 10 and 11. In the functional mode OpenROAD
 leaves 1 untimed, the first flop of the core reset's synchronizer, whose
 port carries only a ``set_max_delay`` (3 on release 1.0, before the APB
 reset's minimum delay).
@@ -440,25 +441,26 @@ the mean arrival in the table, and allow for the block's own skew around it.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - ``core_clk`` at the block's registers and SRAMs, layout 10
+   * - ``core_clk`` at the block's registers and SRAMs, layout 11
      - Slow
      - Fast
    * - Mean arrival, between early and late (hand-off SDC)
      - 419.0 ps
-     - 248.4 ps
+     - 248.5 ps
    * - Insertion delay, late, derated
-     - 443.4 to 500.2 ps
-     - 259.2 to 299.8 ps
+     - 442.6 to 502.0 ps
+     - 259.8 to 297.5 ps
    * - Skew
-     - 56.8 ps
-     - 40.6 ps
+     - 59.4 ps
+     - 37.7 ps
    * - Worst clock transition
      - 48.7 ps
-     - 37.1 ps
+     - 36.5 ps
 
-The mean arrival of ``apb_pclk`` is 244.6 ps slow and 151.9 ps fast. The
-figures come from ``make check-clock-skew`` and ``make views`` on layout 10
-of ``c432759``.
+The mean arrival of ``apb_pclk`` is 244.3 ps slow and 151.7 ps fast. The
+figures come from ``make check-clock-skew`` and ``make views`` on layout 11
+of ``7efa33d``. The slow corner's skew keeps only 0.6 ps in hand of the
+requirements' 60 ps.
 
 Resets
 ------
@@ -512,9 +514,9 @@ every output comes from a flip-flop. Drive each input with
 Power
 -----
 
-Each copy draws 184.8 mW at the typical corner under the testbench's
+Each copy draws 182.0 mW at the typical corner under the testbench's
 workload, 155.4 mW of it in the SRAMs, by sign-off's power check
-(``runs/signoff_4``). The SRAMs' share is an estimate. It rests on their
+(``runs/signoff_6``; release 1.0: 184.8 mW). The SRAMs' share is an estimate. It rests on their
 Liberty and on the specification's assumption of 3, 2 and 1.5 mW for each
 active 256x128, 256x64 and 256x34 macro (78 mW for the 42), which sign-off's
 power and drop checks take.
@@ -522,13 +524,13 @@ power and drop checks take.
 The static drop limit of 2.5% per rail is shared between the block and the
 chip, since their drops add. The block's own drop, with ideal supplies on the
 30 M9 pin shapes of each rail, is 0.46% on ``VDD`` and 0.49% on ``VSS``
-(sign-off, ``runs/signoff_4``). That leaves the chip's grid and bumps
+(sign-off, ``runs/signoff_6``, as on release 1.0). That leaves the chip's grid and bumps
 2.0% of each rail at the block's M9 pins. Feed every M9 strap of both
 rails, since the block was judged with all of them fed.
 
 With no traffic and both clocks running at the root, the standard cells draw
 4.9% of their full-load power (2.21 mW against 45.0 mW) at the typical
-corner (``make check-power-ratio`` on the routed netlist of layout 10, the
+corner (``make check-power-ratio`` on the routed netlist of layout 11, the
 testbench's
 workload window from 1,374 to 36,403 ns against its idle window from 36,405 to
 58,221 ns, both with both clocks running at the root). In the idle window the
