@@ -122,8 +122,8 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
      - serious
      - ``ENGINES`` stays 6, because the throughput limit needs it. Trial
        synthesis gives 190,724 cells, within the sign-off size check. A whole
-       sign-off run at this size fits the build machine at four jobs and takes
-       1 h 46 min (``runs/signoff_3``).
+       sign-off run at this size fits the build machine at four jobs, run
+       alone, and took 6,273 s on release 1.1 (``runs/signoff_6``).
      - ``workload`` (375.0 decisions per 1,000 cycles) and
        ``runs/trial_synthesis_2``.
    * - S3
@@ -211,9 +211,9 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        clock leaf once the tree stands, and the routed design is repaired on
        its extraction in place of wide margins before routing.
      - ``make cells-by-stage``, ``runs/cells_by_stage_1.0``,
-       ``runs/layout_7`` and ``runs/layout_9`` (release 1.1's layout 10:
-       266,114 cells, 35,844.4 um², 7.8% below release 1.0, short of the
-       aim of 15%).
+       ``runs/layout_7``, ``runs/layout_9`` and ``runs/layout_11`` (release
+       1.1's layout 11: 266,118 cells, 35,843.8 um², 7.8% below release 1.0,
+       short of the aim of 15%; sign-off ``runs/signoff_6``).
    * - A2
      - Engines 2 and 3 place four fifths of their cells in the south band,
        far from their SRAMs.
@@ -246,8 +246,8 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        clock gates of their own, and the track output registers load only
        with a beat.
      - ``runs/idle_power_1.0`` for the classes, and ``make
-       check-power-ratio`` on release 1.1's layout 10: idle 2.21 mW, 4.9%
-       of full load (``runs/layout_9``).
+       check-power-ratio`` on release 1.1's layout 11: idle 2.21 mW, 4.9%
+       of full load (``runs/layout_11``).
    * - P1
      - Removing a refit pipeline register moves the rescored push earlier,
        and the locked cases expect a loop of exactly 28 cycles.
@@ -274,8 +274,8 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
      - serious
      - Idle power is a case of its own (A5).
      - Both power windows of the routed layout (``make check-power-ratio``):
-       on release 1.1's layout 10, full load 45.0 mW and idle 2.21 mW, 4.9%
-       (``runs/layout_9``).
+       on release 1.1's layout 11, full load 45.0 mW and idle 2.21 mW, 4.9%
+       (``runs/layout_11``).
    * - P5
      - Hold and scan-order gains do not show at placement.
      - moderate
