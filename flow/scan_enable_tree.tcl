@@ -26,7 +26,8 @@ while {[llength $pending]} {
     }
     set inst [$iterm getInst]
     if {[is_repeater $inst]} {
-      set flip [string match INV* [[$inst getMaster] getName]]
+      # Inverters are INV* and the clock inverters CKINVDC*, both *INV*
+      set flip [string match *INV* [[$inst getMaster] getName]]
       lappend repeaters $inst
       lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ $flip}]]
       continue
