@@ -32,3 +32,11 @@ place-unit:
 	  laypnr -exit $(UNIT_PLACE_SCRIPT) > $(UNIT_DIR)/place.log 2>&1 \
 	  || { tail -20 $(UNIT_DIR)/place.log; exit 1; }
 	@grep "^place-unit" -A3 $(UNIT_DIR)/place.log | tail -n 8
+
+# Recovery trials of cell choice and router settings, each in build/trial_NAME,
+# for runs/recovery_trials. Give the trials' names in TRIALS.
+.PHONY: recovery-trials
+
+recovery-trials:
+	$(if $(TRIALS),,$(error TRIALS names no trial))
+	tools/recovery_trials.sh $(TRIALS)
