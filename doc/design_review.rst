@@ -213,7 +213,10 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
      - ``make cells-by-stage``, ``runs/cells_by_stage_1.0``,
        ``runs/layout_7``, ``runs/layout_9`` and ``runs/layout_11`` (release
        1.1's layout 11: 266,118 cells, 35,843.8 um², 7.8% below release 1.0,
-       short of the aim of 15%; sign-off ``runs/signoff_6``).
+       short of the aim of 15%; sign-off ``runs/signoff_6``), and
+       ``runs/recovery_trials`` (the small xp cells in synthesis, whose
+       savings placement repair took back, and the router's own area
+       settings; none taken).
    * - A2
      - Engines 2 and 3 place four fifths of their cells in the south band,
        far from their SRAMs.

@@ -180,6 +180,12 @@ The cells of release 1.0's layout by the stage that added them are counted in
 The standard-cell power of release 1.0 by class, in both windows of the power
 check, is in :doc:`idle_power_1.0`.
 
+The fourth attempt at release 1.1's area aim, after it had signed off, is in
+:doc:`recovery_trials`: the small xp cells in synthesis and the router's own
+settings for area, judged at placement, the tree stage and, for two of them,
+routing. None was taken. The rebuild of release 1.0 from its commit, with
+``make`` in a clean clone, is in :doc:`release_1_0_rebuild`.
+
 The floorplan trials, which left the floorplan as it is, are in
 :doc:`floorplan_trials`. Its row in the table gives trial 2, the first of them
 to reach the global route with setup met.
