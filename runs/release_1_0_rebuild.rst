@@ -16,8 +16,8 @@ ended with exit status 0 after 715 s.
 .. code-block:: text
 
    12 passed, 0 failed                                   (bench on the RTL)
-   FLOW-040 190602 cells, 39998 of them registers, area 53289.6
-   eqcheck: Verdict: EQUIVALENT (exit 0)                  (synthesized netlist against the RTL)
+   synthesis: 190,602 cells, 39,998 of them registers, area 53,289.6 um² (estimate)
+   equivalence: exit 0, equivalent                      (synthesized netlist against the RTL)
    SIGNOFF PARTIAL ... 3 passed; not applicable: lock, placement   (the early run, as at 1.0)
    Design area 62693 um^2 (placement), 64632 um^2 (tree), 65114 um^2 (final)
    Total wire length = 1687540 um.
