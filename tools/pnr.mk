@@ -18,8 +18,9 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(PNR_FLOW_SDC) TMPDIR=/tmp CTS_ARGS="$(PNR_CTS_ARGS)" \
   PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_hook.tcl) \
   POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair_hook.tcl)
-# Bound the tree's skew, which it would otherwise spend on timing
-PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 -max_slew 35 \
+# Bound the tree's skew well inside the 60 ps limit, which it would otherwise
+# spend on timing, and leave room for routing's spread and later loads
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 35 -max_slew 35 \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 PNR_DEF = $(PNR_MAKE) $(1).odb.def && cp $(PNR_RESULTS)/$(1).odb.def $(PNR_DIR)/$(1).def
 PNR_REPORT = $(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) \
@@ -49,6 +50,7 @@ pnr-floorplan: pnr-netlist
 pnr-place:
 	@echo "pnr: placement, scan stitch, pins"
 	$(PNR_MAKE) do-place
+	cp $(PNR_RESULTS)/spare_cells.csv $(PNR_RESULTS)/spare_clusters.csv $(PNR_DIR)/
 	$(call PNR_DEF,3_place)
 	$(call PNR_REPORT,3_place,3_place)
 	$(call PNR_PICTURE,3_place)
@@ -82,7 +84,7 @@ pnr-final:
 pnr-check:
 	@echo "pnr: floorplan and scan targets"
 	python3 scripts/check_layout.py --config $(PNR_CONFIG) \
-	  --floorplan $(PNR_DIR)/2_1_floorplan.def --placed $(PNR_DIR)/3_place.def
+	  --floorplan $(PNR_DIR)/2_1_floorplan.def --placed $(PNR_DIR)/3_place.def --spares $(SPARES)
 
 # Equivalence of the final netlist with the RTL. Scan is held off, and the
 # chain outputs, which the RTL ties low, leave both designs. Tap, fill and
