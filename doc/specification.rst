@@ -933,12 +933,28 @@ Clock tree and idle power
 -------------------------
 
 ``core_clk`` enters at the middle of the west edge. Its trunk runs on M6 and M7
-only to the die centre, and from there a balanced tree reaches one root clock
-gate for each engine and one each for the ingress and the egress, each placed
-at the centre of what it clocks. Leaf trees and the gates that synthesis infers
-for register enables hang below them. The SRAM clock pins join the leaf trees,
+only to the die centre, where the eight root clock gates stand together: one
+for each engine and one each for the ingress and the egress. Each gated tree
+then runs from the centre to the unit it clocks. Placing the gates at the
+centre keeps the ungated trunk short and gives every root gate the same
+arrival, which costs a longer gated tree for the engines at the east and west
+edges. Because those trees are gated at idle, the longer wires cost power only
+under load. Leaf trees and the gates that synthesis infers for register
+enables hang below the root gates. The SRAM clock pins join the leaf trees,
 so that registers and macros are held together to 60 ps of skew. Clock nets
 stay under 50 ps of transition and data nets under 90 ps.
+
+The layout aims inside those limits, at 50 ps of skew and 45 ps of clock
+transition, because a later metal-only change adds loads to leaf nets, and
+routing widens the spread that the tree builder sees on its own estimate.
+After the tree is built, a clock gate or tree buffer whose loads see more
+than 36 ps on the placement's estimate takes the next drive strength. A late
+leaf has the nearest driver above it strengthened, and an early leaf gets a
+copy of its driver ahead of its registers, until the registers lie within
+34 ps on that estimate. The estimate misjudges a routed leaf by up to 10 ps
+either way, so once the layout is routed, each leaf driver outside ±18 ps of
+the median arrival on the routed extraction moves one threshold-voltage step,
+which changes no wire.
 
 With no traffic the engines, the ingress FIFOs and the egress FIFOs are idle
 and their root gates are closed. What still toggles is the trunk up to the root
@@ -951,6 +967,100 @@ words, not root gates. Under the sustained workload the engines' arithmetic, the
 SRAMs and all six leaf trees run, so the idle power is a small share of the
 full-load power. The limit is 15% of full load for the standard cells, with both
 clocks running at the root, measured on the bench's workload and idle windows.
+
+Spare cells
+-----------
+
+Release 1.2 holds clusters of spare cells in its base layers, so that a fault
+found after tape-out can be fixed by a change of the metal layers alone. Each
+cluster holds the same kit, chosen for the fixes that control logic needs: a
+state bit, a gated enable, a term of a decode, a toggle and a polarity or
+drive fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Cell
+     - Count
+     - Vt
+     - Use
+   * - ``SDFHx1`` scan flip-flop
+     - 2
+     - RVT
+     - A state bit or a retimed control signal, as the design's registers
+   * - ``ICGx1`` clock gate
+     - 1
+     - RVT
+     - Clocks the cluster's flops, or gates a new enable
+   * - ``NAND2x1``
+     - 2
+     - LVT
+     - Decode terms, and with inverters any two-input function
+   * - ``NOR2x1``
+     - 2
+     - LVT
+     - Decode terms of active-low signals
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - LVT
+     - A two-way select or a term added to an enable in one stage
+   * - ``XOR2x1``
+     - 1
+     - LVT
+     - Parity, a compare bit or a count step
+   * - ``INVx3``
+     - 2
+     - LVT
+     - Polarity fixes and moderate drive
+   * - ``BUFx4``
+     - 2
+     - LVT
+     - Drive on a lengthened net, or a hold delay
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - LVT
+     - The cluster's own constants
+
+A kit covers 2.245 um². Every input of a spare is on one of its cluster's
+ties and every output is open, so the spares hold still. No spare uses SLVT,
+so they lower the SLVT share a little. The budget is 1.5% of the standard-cell
+area at placement, about 230 clusters or 520 um², which is 1.4% of release
+1.1's standard-cell area.
+
+The clusters are placed from the registers after global placement. A lattice
+of diamonds of 24 um Manhattan radius covers the registers, each lattice
+point that reaches registers moves onto the nearest of them, so that it stands
+in the standard-cell area, and a register still out of reach gets a cluster of
+its own. The 6 um between that radius and the 30 um requirement absorbs the
+legalization. The rest of the budget goes to the control units: engine
+control and bucket queue, ingress steering, egress merge, APB registers and
+configuration crossing. Each gets three clusters and a share of the rest by
+its register count, placed on the register nearest the centre of an equal
+group of its registers. The spares are legalized once and then fixed, and
+they keep their names (``spare_<cluster>_<kind>_<index>``) through every later
+stage. The logic spares, the ties and the tie nets are also set as
+``dont_touch``, so that no repair uses, sizes or removes them.
+
+Spare flip-flops are clocked from their cluster's spare clock gate, whose
+enable and test enable are on the low tie, and whose clock pin joins a leaf
+of a gated branch after the tree is built. The leaf is chosen within 20 um
+for a flop arrival near the median register arrival, so the spare clock pins
+count as sinks within the skew window. This way, no register clock pin sits
+on a constant, which sign-off would count as an unclocked register, and the
+tree builder never meets a ``dont_touch`` cell on a leaf. The costs are an
+``ICGx1`` clock pin on each of about 230 leaves, which toggles only while that
+branch runs and so adds nothing at idle, and a few tenths of a picosecond on
+those leaves. A change that uses a spare flop moves the gate's enable to the
+high tie, which is one more metal edit.
+
+Spare flip-flops stay off the scan chains. On a chain, with their gate's test
+enable low, they would not shift, and a test enable on ``scan_en`` would need
+the scan enable tree to reach every cluster. A spare flop that a change uses
+is therefore not scanned unless the change also stitches it into a chain,
+which takes two more metal edits. The scan checks of ``make pnr-check`` and
+``make scan-sim`` exempt exactly the spare stage's list, and check that each
+listed flop has its scan input, scan enable and D on ties.
 
 Power grid and static drop
 --------------------------
