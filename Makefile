@@ -7,8 +7,10 @@ export TMPDIR := /tmp
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 CASE_FILES := $(shell find tests/cases -type f | sort)
-# The views script reads the final layout and changes no stage of it
-FLOW_FILES := $(sort $(filter-out flow/write_views.tcl,$(wildcard flow/*))) tools/pnr.mk tools/route_hook.tcl tools/route_repair_hook.tcl
+# The views script and the metal-only change read the final layout and change
+# no stage of it
+FLOW_FILES := $(sort $(filter-out flow/write_views.tcl flow/metal_eco.tcl flow/eco_trial.tcl,$(wildcard flow/*))) \
+  tools/pnr.mk tools/route_hook.tcl tools/route_repair_hook.tcl
 SIGNOFF_CONFIG := signoff/ambiguity_solver.toml
 
 # Stamp the content of the prerequisites and of $(1), and touch the stamp only
@@ -175,20 +177,39 @@ clean:
 
 FORCE:
 
+# Spare cells for metal-only changes, listed by the placement in the layout's
+# folder. Give SPARES=none for a release without them, such as release 1.1.
+# The report reads the layout as it stands and builds nothing. Tables and CSV
+# files in build/spare-report/.
+.PHONY: spare-report
+
+SPARES ?= $(PNR_DIR)/spare_cells.csv
+SPARE_CLUSTERS ?= $(PNR_DIR)/spare_clusters.csv
+SPARE_DEF ?= $(PNR_DIR)/final.def
+SPARE_NETLIST ?= $(PNR_RESULTS)/6_final.v
+SPARE_REPORT_DIR ?= build/spare-report
+
+spare-report:
+	@echo "spare-report: spares of $(SPARE_DEF), tables in $(SPARE_REPORT_DIR)"
+	python3 scripts/spare_report.py --def $(SPARE_DEF) --spares $(SPARES) --clusters $(SPARE_CLUSTERS) \
+	  --netlist $(SPARE_NETLIST) --out $(SPARE_REPORT_DIR)
+
 # Scan shift and unknown values, the simulator's commands in tools/sim.mk
 include tools/sim.mk
 
 .PHONY: scan-report scan-sim xprop-sim
 
+SCAN_DIR ?= build/scansim
+
 scan-report:
-	@echo "scan-report: chains of $(FINAL_NETLIST)"
-	@mkdir -p build/scansim
-	python3 scripts/scan_chains.py $(FINAL_NETLIST) --report build/scansim/chains.txt --plusargs build/scansim/chains.args; \
-	  status=$$?; cat build/scansim/chains.txt; exit $$status
+	@echo "scan-report: chains of $(FINAL_NETLIST), spares from $(SPARES)"
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) --spares $(SPARES) --report $(SCAN_DIR)/chains.txt \
+	  --plusargs $(SCAN_DIR)/chains.args; status=$$?; cat $(SCAN_DIR)/chains.txt; exit $$status
 
 scan-sim:
 	@echo "scan-sim: shift through every chain of $(FINAL_NETLIST)"
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/scan_shift_sim $(FINAL_NETLIST)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" SPARES="$(SPARES)" scripts/scan_shift_sim $(FINAL_NETLIST) $(SCAN_DIR)
 
 xprop-sim:
 	@echo "xprop-sim: control outputs after reset, RTL and final netlist"
@@ -208,18 +229,32 @@ check-clock-layers: final
 	@echo "check-clock-layers: clock trunk up to the root gates on M6 and M7"
 	python3 scripts/check_clock_layers.py --def $(PNR_DIR)/final.def
 
-check-clock-skew: final
-	@echo "check-clock-skew: skew, insertion delay and clock transitions, logs in $(OWN_CHECKS_DIR)"
-	@mkdir -p $(OWN_CHECKS_DIR)
+# Time the clock tree of the layout $(1) on the extracted wires $(2) in both
+# corners, logs in the folder $(3). A corner passes only on its own PASS line.
+define clock_skew
+	@echo "$@: skew, insertion delay and clock transitions of $(1), logs in $(3)"
+	@test -n "$(1)" -a -n "$(2)" -a -n "$(3)" || { echo "$@: give the layout, the extraction and the log folder"; exit 1; }
+	@mkdir -p $(3)
 	@status=0; \
 	for corner in slow fast; do \
-	  echo "check-clock-skew: $$corner corner"; \
-	  SKEW_CORNER=$$corner SKEW_DEF=$(PNR_DIR)/final.def SKEW_SPEF=$(PNR_RESULTS)/6_final.spef \
-	    openroad -exit -no_init -threads 4 scripts/check_clock_skew.tcl > $(OWN_CHECKS_DIR)/clock_skew_$$corner.log 2>&1 \
-	    || status=1; \
-	  grep -E "^(check_clock_skew|FIGURE|CLOCK SKEW)" $(OWN_CHECKS_DIR)/clock_skew_$$corner.log; \
+	  echo "$@: $$corner corner"; \
+	  log=$(3)/clock_skew_$$corner.log; \
+	  SKEW_CORNER=$$corner SKEW_DEF=$(1) SKEW_SPEF=$(2) \
+	    openroad -exit -no_init -threads 4 scripts/check_clock_skew.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(check_clock_skew|FIGURE|CLOCK SKEW)" $$log; \
+	  grep -q "^CLOCK SKEW PASS" $$log || status=1; \
 	done; \
 	exit $$status
+endef
+
+check-clock-skew: final
+	$(call clock_skew,$(PNR_DIR)/final.def,$(PNR_RESULTS)/6_final.spef,$(OWN_CHECKS_DIR))
+
+# The same check on a kept layout, which builds nothing
+.PHONY: check-clock-skew-of
+
+check-clock-skew-of:
+	$(call clock_skew,$(SKEW_DEF),$(SKEW_SPEF),$(SKEW_OUT))
 
 check-power-ratio: final bench
 	@echo "check-power-ratio: idle to full-load standard-cell power on the routed netlist"
@@ -255,13 +290,17 @@ size-by-unit: size-by-unit-synth final
 # kept release. Tables and CSV files in build/cells-by-stage/.
 .PHONY: cells-by-stage
 
-CELLS_DIR := build/cells-by-stage
+CELLS_DIR ?= build/cells-by-stage
+
+# Cells that a metal-only change leaves without a load, one name a line
+UNLOADED_ALLOWED ?=
 
 cells-by-stage:
-	@echo "cells-by-stage: $(PNR_DIR)/final.def, tables in $(CELLS_DIR)"
+	@echo "cells-by-stage: $(PNR_DIR)/final.def, spares from $(SPARES), tables in $(CELLS_DIR)"
 	@mkdir -p $(CELLS_DIR)
 	python3 scripts/cells_by_stage.py --def $(PNR_DIR)/final.def --netlist $(PNR_RESULTS)/6_final.v \
-	  --synthesized $(SYNTH_NETLIST) --out $(CELLS_DIR)
+	  --synthesized $(SYNTH_NETLIST) --spares $(SPARES) $(if $(UNLOADED_ALLOWED),--unloaded-allowed $(UNLOADED_ALLOWED)) \
+	  --out $(CELLS_DIR)
 
 # Hand-off views of the final layout, the router's sessions in tools/views.mk
 .PHONY: views

@@ -11,6 +11,7 @@ import time
 from collections import Counter, defaultdict
 
 import size_by_unit
+import spare_report
 from size_by_unit import (CONNECTION, GATE_TYPE, INDEX, LATCH_TYPE, LEF_FOLDER, LEF_PATTERNS, REGISTER_TYPE, REPOSITORY,
                           TIE_TYPE, CountError, NetGroups, Netlist, Units, number, physical_kind, read_lef, read_rtl,
                           scopes_of, trace_units)
@@ -30,6 +31,7 @@ STAGES = (
     ("sram_clock", "SRAM clock buffers (sram_clkbuf_*)"),
     ("hold", "Hold repair (hold*)"),
     ("ties", "Tie cells (TIEHI*, TIELO*)"),
+    ("spares", "Spare cells (spare list)"),
     ("other", "Other cells"),
 )
 STAGE_LABELS = dict(STAGES)
@@ -431,18 +433,23 @@ def main():
     parser.add_argument("--drivers", type=int, default=20, help="how many of the largest served nets to list")
     parser.add_argument("--long-wire", type=float, default=LONG_WIRE,
                         help="span in um of driver and loads from which a data net counts as long")
+    parser.add_argument("--spares", required=True, help="spare cell list (spare_cells.csv), or none")
+    parser.add_argument("--unloaded-allowed", help="cells allowed to drive nothing, one name a line")
     arguments = parser.parse_args()
     size_by_unit.say = say
     try:
-        failures = run(arguments)
-    except (CountError, OSError, ValueError) as error:
+        failures, exempt = run(arguments)
+    except (CountError, spare_report.SpareError, OSError, ValueError) as error:
         say(f"error: {error}")
         print(f"CELLS BY STAGE FAIL: {error}")
         sys.exit(1)
     if failures:
         print(f"CELLS BY STAGE FAIL: {failures}")
         sys.exit(1)
-    print("CELLS BY STAGE PASS: every cell drives a load or a port")
+    if exempt:
+        print(f"CELLS BY STAGE PASS: every cell drives a load or a port, but {number(exempt)} exempt ones")
+    else:
+        print("CELLS BY STAGE PASS: every cell drives a load or a port")
 
 
 def run(arguments):
@@ -462,6 +469,10 @@ def run(arguments):
     say(f"reading {arguments.synthesized}")
     synthesized = read_synthesis(arguments.synthesized, cells)
     say(f"{number(len(synthesized))} synthesized instances")
+    spares = spare_report.load_spares(arguments.spares)
+    allowed = read_names(arguments.unloaded_allowed) if arguments.unloaded_allowed else set()
+    say(f"{'no spare list' if spares is None else f'{number(len(spares))} listed spares'},"
+        f" {number(len(allowed))} cells allowed to drive nothing")
 
     # Check layout against netlist
     unsized = sorted({master for master, _ in components.values() if cells.get(master, {}).get("area") is None})
@@ -475,6 +486,22 @@ def run(arguments):
             raise CountError(f"netlist instance {name} is not in the DEF")
         if master != netlist.types[instance]:
             raise CountError(f"{name} is {netlist.types[instance]} in the netlist and {master} in the DEF")
+
+    # Check the spare and unloaded lists
+    for spare in (spares or {}).values():
+        if spare.cell not in index:
+            raise CountError(f"listed spare {spare.cell} is not in the netlist")
+        if netlist.types[index[spare.cell]] != spare.master:
+            raise CountError(f"listed spare {spare.cell} is {netlist.types[index[spare.cell]]} in the netlist,"
+                             f" {spare.master} in {arguments.spares}")
+    if spares is None:
+        unlisted = sorted(name for name in index if name.startswith(spare_report.SPARE_PREFIX))
+        if unlisted:
+            raise CountError(f"{number(len(unlisted))} spare_* cells such as {unlisted[0]}, and no spare list")
+    stale = sorted(name for name in allowed if name not in index)
+    if stale:
+        raise CountError(f"{number(len(stale))} cells of {arguments.unloaded_allowed} are not in the netlist,"
+                         f" first {stale[0]}")
     physical = Counter()
     for name, (master, _) in components.items():
         if name in index:
@@ -509,7 +536,10 @@ def run(arguments):
             stages.append("macro")
             macros[cell_type].add(area)
             continue
-        stage = stage_of(name, cell_type, synthesized, design_repair_start)
+        if spares and name in spares:
+            stage = "spares"
+        else:
+            stage = stage_of(name, cell_type, synthesized, design_repair_start)
         stages.append(stage)
         tallies[stage].add(area)
         if stage in SYNTHESIS_STAGES:
@@ -543,6 +573,8 @@ def run(arguments):
     header = ["Class", "Cells", "Area um2", "Cell share", "Area share"]
     rows = []
     for stage, label in STAGES:
+        if stage == "spares" and spares is None:
+            continue
         tally = tallies.get(stage, Tally())
         rows.append([label, number(tally.cells), area_text(tally.area), share_text(tally.cells, standard.cells),
                      share_text(tally.area, standard.area)])
@@ -559,6 +591,8 @@ def run(arguments):
         rows.append([f"SRAM macros {cell_type} (left out)", number(tally.cells), area_text(tally.area), "", ""])
     notes = ["Cells whose instance name is in the synthesized netlist count as synthesis, by the synthesized",
              "master. Added cells are classed by name. Taps, fillers, decaps and macros are left out of the total."]
+    if spares is not None:
+        notes.append(f"Spare cells are the {number(len(spares))} cells of {arguments.spares}.")
     if design_repair_start is not None:
         notes.append(f"rebuffer* numbered below {design_repair_start} (the first design repair buffer) is placement"
                      " repair, the rest timing repair.")
@@ -592,7 +626,7 @@ def run(arguments):
     design = Design(netlist, cells)
     buffers = set()
     for instance, cell_type in enumerate(netlist.types):
-        if (stages[instance] not in SYNTHESIS_STAGES and stages[instance] not in ("macro", "ties")
+        if (stages[instance] not in SYNTHESIS_STAGES and stages[instance] not in ("macro", "ties", "spares")
                 and BUFFER_TYPE.match(cell_type)
                 and len(design.input_nets[instance]) == 1 and len(design.output_nets[instance]) == 1):
             buffers.add(instance)
@@ -606,7 +640,7 @@ def run(arguments):
     seeds = {}
     traced = []
     for instance, name in enumerate(netlist.names):
-        if instance in buffers:
+        if instance in buffers or stages[instance] == "spares":
             continue
         scopes = scopes_of(name)
         if scopes or REGISTER_TYPE.match(netlist.types[instance]) or LATCH_TYPE.match(netlist.types[instance]):
@@ -795,10 +829,17 @@ def run(arguments):
     # Find cells that drive nothing
     say("checking every cell's outputs")
     idle = defaultdict(list)
+    exempt = Counter()
     for instance, cell_type in enumerate(netlist.types):
         has_outputs = any(direction == "OUTPUT" for direction in cells[cell_type]["pins"].values())
         if has_outputs and not design.drives_something(instance):
-            idle[cell_type].append(plain(netlist.names[instance]))
+            name = plain(netlist.names[instance])
+            if spares and name in spares:
+                exempt["spare"] += 1
+            elif name in allowed:
+                exempt["allowed"] += 1
+            else:
+                idle[cell_type].append(name)
     header = ["Master", "Cells", "Class", "First names"]
     rows = []
     for cell_type, names in sorted(idle.items()):
@@ -807,6 +848,11 @@ def run(arguments):
                      ", ".join(sorted(names)[:4])])
     for kind in ("tap", "fill", "decap"):
         rows.append([f"{kind} cells, no outputs, not checked", number(left_out[kind]), "", ""])
+    if spares is not None:
+        rows.append(["spare cells that drive nothing, exempt", number(exempt["spare"]), "", ""])
+    if arguments.unloaded_allowed:
+        rows.append([f"cells of {os.path.basename(arguments.unloaded_allowed)} that drive nothing, exempt",
+                     number(exempt["allowed"]), "", ""])
     lines += render("Cells whose outputs drive no load and no port", header, rows)
     write_csv(os.path.join(arguments.out, "unloaded.csv"), ["Master", "Cell"],
               [[cell_type, name] for cell_type, names in sorted(idle.items()) for name in sorted(names)])
@@ -822,12 +868,26 @@ def run(arguments):
         for cell_type, names in sorted(idle.items()):
             for name in sorted(names):
                 print(f"drives nothing: {name} ({cell_type})")
-        return f"{count} cells drive nothing"
-    return None
+        return f"{count} cells drive nothing", sum(exempt.values())
+    return None, sum(exempt.values())
 
 
 def base_port(name):
     return name.split("[", 1)[0]
+
+
+# Read a list of cell names
+def read_names(path):
+    names = set()
+    with open(path) as stream:
+        for line_number, line in enumerate(stream, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            if len(text.split()) != 1:
+                raise CountError(f"{path}:{line_number}: unparsed line, one cell name expected: {text[:100]}")
+            names.add(plain(text))
+    return names
 
 
 def fed_only_by(design, buffers, stages, seeds, beside):

@@ -8,6 +8,17 @@ set transition_limit 50.0
 set platform $::env(FLOW_HOME)/platforms/asap7
 puts "check_clock_skew: corner $corner, layout $definition"
 
+# Stop on missing inputs
+# Fail without the extraction rather than estimate wires from the placement,
+# which would miss the routed detours and could pass a tree that fails.
+foreach {role path} [list layout $definition extraction $spef] {
+  if {![file isfile $path]} {
+    puts "check_clock_skew: $corner: no $role file at $path"
+    puts "CLOCK SKEW FAIL"
+    exit 1
+  }
+}
+
 # Read the kit's views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -31,16 +42,25 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x34} {
 
 # Read the layout, the constraints and the wires
 read_def $definition
+
+# Open the spare clock gates in this session alone
+# Their enables are tied low, so the timer sees no clock at the spare flops.
+# Lifting the ties times them as a change that uses them would, and so they
+# count as sinks.
+set opened 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    foreach pin {ENA SE} {
+      [$inst findITerm $pin] disconnect
+    }
+    incr opened
+  }
+}
+puts "check_clock_skew: $opened spare clock gates opened"
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-if {[file exists $spef]} {
-  puts "check_clock_skew: extracted wires from $spef"
-  read_spef $spef
-} else {
-  puts "check_clock_skew: no extracted wires, estimating them from the placement"
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-}
+puts "check_clock_skew: extracted wires from $spef"
+read_spef $spef
 
 # Gather the clock pins of the registers and the SRAMs on core_clk
 set sinks {}
@@ -119,10 +139,42 @@ foreach pin [get_pins -hierarchical *] {
 puts [format "check_clock_skew: %d clock pins, worst transition %.1f ps at %s" $clock_pins $worst_slew $worst_pin]
 puts [format "FIGURE %s_worst_clock_transition_ps %.1f" $corner $worst_slew]
 
+# Find the drivers that the extraction leaves out
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set reported 0
+set listed 0
+set bare_clock {}
+foreach line [split $annotation "\n"] {
+  set text [string trim $line]
+  if {$text eq ""} {
+    continue
+  }
+  if {[regexp {^Found (\d+) } $text -> count]} {
+    incr reported $count
+    continue
+  }
+  incr listed
+  set pin [sta::find_pin $text]
+  if {$pin eq "NULL" || $pin eq ""} {
+    lappend bare_clock "$text (not found)"
+  } elseif {[sta::is_clock $pin]} {
+    lappend bare_clock $text
+  }
+}
+puts "check_clock_skew: $reported drivers without extracted wires, [llength $bare_clock] of them in the clock network"
+
 # Judge the corner
 set misses {}
 if {$unclocked > 0} {
   lappend misses "$unclocked sinks without a clock arrival"
+}
+if {$listed != $reported} {
+  lappend misses "the annotation report lists $listed of $reported drivers"
+}
+if {[llength $bare_clock] > 0} {
+  lappend misses "[llength $bare_clock] clock drivers without extracted wires, first [lindex $bare_clock 0]"
 }
 if {$skew > $skew_limit} {
   lappend misses [format "skew %.1f ps over %.0f ps" $skew $skew_limit]

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import spare_report
+
 LEF_DIR = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'asap7', 'lef')
 LEFS = ['asap7sc7p5t_28_R_1x_220121a.lef', 'asap7sc7p5t_28_L_1x_220121a.lef', 'asap7sc7p5t_28_SL_1x_220121a.lef',
         'fakeram_256x128.lef', 'fakeram_256x64.lef', 'fakeram7_256x34.lef']
@@ -299,13 +301,14 @@ class Netlist:
         return None
 
 
-def check_scan(checker, config, design, masters):
+def check_scan(checker, config, design, masters, spares):
     print('check_layout: scan chains')
     netlist = Netlist(design, masters)
     chains = int(config['SCAN_CHAINS'])
     apb_chain = int(config['SCAN_APB_CHAIN'])
     excluded = config['SCAN_EXCLUDE'].split()
     scan_flops = {name for name, (master, _) in design['components'].items() if master.startswith('SDF')}
+    spare_flops = {name for name, spare in (spares or {}).items() if spare.kind == 'flop'}
     stitched = set()
     for chain in range(chains):
         port = 'scan_in[%d]' % chain
@@ -338,8 +341,15 @@ def check_scan(checker, config, design, masters):
         ok = problem is None and end == 'scan_out[%d]' % chain and clocks == {wanted} and not ends_on_sync
         checker.verdict('chain %d' % chain, ok, '%s -> %d flops on %s -> %s%s' % (
             port, len(flops), '/'.join(sorted(str(clock) for clock in clocks)), end, ' (%s)' % problem if problem else ''))
-    checker.verdict('every scan flop stitched', stitched == scan_flops,
-                    '%d of %d scan flops on chains' % (len(stitched & scan_flops), len(scan_flops)))
+    detail = '%d of %d scan flops on chains' % (len(stitched & scan_flops), len(scan_flops))
+    if spares is not None:
+        chained = sorted(stitched & spare_flops)
+        detail += ', %d listed spare flops left off' % len(spare_flops & (scan_flops - stitched))
+        if chained:
+            detail += '; spare %s on a chain' % chained[0]
+    checker.verdict('every scan flop stitched', stitched == scan_flops - spare_flops, detail)
+    if spares is not None or any(name.startswith(spare_report.SPARE_PREFIX) for name in design['components']):
+        check_spare_flops(checker, design, netlist, spares, spare_flops)
 
     # Check plain flops are only the synchronizers left out
     plain = [name for name, (master, _) in design['components'].items() if master.startswith('DFF')]
@@ -351,6 +361,34 @@ def check_scan(checker, config, design, masters):
     net = netlist.port_net('scan_en')
     fanout = len(netlist.loads.get(net, []))
     checker.verdict('scan_en buffer tree', fanout <= SCAN_EN_FANOUT, 'port drives %d loads, at most %d' % (fanout, SCAN_EN_FANOUT))
+
+
+def check_spare_flops(checker, design, netlist, spares, spare_flops):
+    """Hold each listed spare flop's scan and data inputs on a tie of its own cluster."""
+    if spares is None:
+        count = sum(1 for name in design['components'] if name.startswith(spare_report.SPARE_PREFIX))
+        checker.verdict('spare flops on ties', False, '%d spare_* cells and no spare list' % count)
+        return
+    ties = {}
+    for name, spare in spares.items():
+        if spare.kind in spare_report.TIE_OUTPUTS:
+            pin, suffix = spare_report.TIE_OUTPUTS[spare.kind]
+            ties['spare_%s_%s' % (spare.cluster, suffix)] = (name, pin)
+    wrong = []
+    bad_flops = set()
+    for name in sorted(spare_flops):
+        if name not in design['components']:
+            wrong.append('%s missing' % name)
+            bad_flops.add(name)
+            continue
+        for pin in ('SI', 'SE', 'D'):
+            net = netlist.pin_net.get((name, pin))
+            if net not in spare_report.tie_nets(spares[name].cluster) or netlist.driver.get(net) != ties.get(net):
+                wrong.append('%s/%s on %s driven by %s' % (name, pin, net, netlist.driver.get(net)))
+                bad_flops.add(name)
+    checker.verdict('spare flops on ties', not wrong, '%d of %d listed spare flops with SI, SE and D on a tie of'
+                    ' their cluster' % (len(spare_flops - bad_flops), len(spare_flops))
+                    + ('; ' + ', '.join(wrong[:3]) if wrong else ''))
 
 
 def check_output_region(checker, config, design, masters):
@@ -398,18 +436,25 @@ def main():
     parser.add_argument('--config', default='flow/config.mk')
     parser.add_argument('--floorplan', required=True, help='DEF of the floorplan stage, before taps')
     parser.add_argument('--placed', required=True, help='DEF after placement or later')
+    parser.add_argument('--spares', required=True, help='spare cell list, or none for a layout without spares')
     args = parser.parse_args()
 
     checker = Checker()
     print('check_layout: reading %s, %s and %s' % (args.config, args.floorplan, args.placed))
     config = read_config(args.config)
+    try:
+        spares = spare_report.load_spares(args.spares)
+    except spare_report.SpareError as error:
+        checker.verdict('spare list', False, str(error))
+        print('check_layout: %d misses' % checker.misses)
+        return 1
     masters = read_lefs()
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
     check_outline(checker, config, floorplan, masters)
     check_macros(checker, config, placed, masters)
     check_pins(checker, placed)
-    check_scan(checker, config, placed, masters)
+    check_scan(checker, config, placed, masters, spares)
     check_output_region(checker, config, placed, masters)
     check_layers(checker, config, placed)
     print('check_layout: %d misses' % checker.misses)

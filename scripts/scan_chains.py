@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+import spare_report
+
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
@@ -125,20 +127,60 @@ def trace(chain, cells, loads):
             raise ValueError(f"chain {chain}: {target} has no QN net")
 
 
+def check_spares(spares, cells, drivers):
+    """Problems of the listed spare flops, which stay off the chains with their inputs tied."""
+    if spares is None:
+        unlisted = sorted(name for name in cells if name.startswith(spare_report.SPARE_PREFIX))
+        return [f"{len(unlisted)} spare_* cells such as {unlisted[0]}, and no spare list"] if unlisted else []
+    ties = {}
+    for name, spare in spares.items():
+        if spare.kind in spare_report.TIE_OUTPUTS:
+            ties[f"spare_{spare.cluster}_{spare_report.TIE_OUTPUTS[spare.kind][1]}"] = name
+    problems = []
+    for name, spare in sorted(spares.items()):
+        if spare.kind != "flop":
+            continue
+        if name not in cells:
+            problems.append(f"listed spare flop {name} is not in the netlist")
+            continue
+        cell_type, pins = cells[name]
+        if not SCAN_FLOP.match(cell_type):
+            problems.append(f"listed spare flop {name} is a {cell_type}")
+        for pin in ("SI", "SE", "D"):
+            net = pins.get(pin)
+            if net not in spare_report.tie_nets(spare.cluster) or drivers.get(net) != ties.get(net):
+                problems.append(f"{name}/{pin} on {net or 'no net'} driven by {drivers.get(net)},"
+                                f" not a tie of cluster {spare.cluster}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace every scan chain of a netlist")
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--report", required=True)
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--spares", required=True, help="spare cell list, or none for a netlist without spares")
     args = parser.parse_args()
 
+    try:
+        spares = spare_report.load_spares(args.spares)
+    except spare_report.SpareError as error:
+        with open(args.report, "w") as report:
+            report.write(f"Scan chains of {args.netlist}\n\nNo chain traced: {error}\n")
+        print(f"scan chains: {error}")
+        print("scan chains: FAIL")
+        return 1
+    spare_flops = {name for name, spare in (spares or {}).items() if spare.kind == "flop"}
     print(f"scan chains: reading {args.netlist}")
     cells, loads, drivers = read_netlist(args.netlist)
-    scan_flops = sum(1 for cell_type, _ in cells.values() if SCAN_FLOP.match(cell_type))
-    print(f"scan chains: {len(cells)} cells, {scan_flops} scan flops")
+    scan_flops = sum(1 for name, (cell_type, _) in cells.items()
+                     if SCAN_FLOP.match(cell_type) and name not in spare_flops)
+    print(f"scan chains: {len(cells)} cells, {scan_flops} scan flops"
+          + (f" and {len(spare_flops)} listed spare flops" if spares is not None else ""))
 
     rows = []
+    on_chains = set()
     failed = False
     for chain in range(args.chains):
         try:
@@ -147,21 +189,34 @@ def main():
             print(f"scan chains: {error}")
             failed = True
             continue
+        on_chains.update(flops)
         gated = ungated_in_shift(flops, cells, drivers)
         rows.append((chain, len(flops), parity, gated, flops[0], flops[-1]))
         print(f"scan chains: chain {chain}, {len(flops)} flops, inverted {parity}, {gated} behind gates shut in shift")
 
     stitched = sum(row[1] for row in rows)
+    chained_spares = sorted(on_chains & spare_flops)
+    for name in chained_spares[:5]:
+        print(f"scan chains: listed spare flop {name} is on a chain")
+    if chained_spares:
+        failed = True
     if not failed and stitched != scan_flops:
         print(f"scan chains: {stitched} flops on chains, {scan_flops} in the netlist")
-        on_chains = set()
-        for chain in range(args.chains):
-            on_chains.update(trace(chain, cells, loads)[0])
         missing = [name for name, (cell_type, _) in cells.items()
-                   if SCAN_FLOP.match(cell_type) and name not in on_chains]
+                   if SCAN_FLOP.match(cell_type) and name not in on_chains and name not in spare_flops]
         for name in missing[:5]:
             print(f"scan chains: {name.lstrip(chr(92))} is on no chain")
         failed = True
+
+    # Check the spare flops
+    problems = check_spares(spares, cells, drivers)
+    for problem in problems[:10]:
+        print(f"scan chains: {problem}")
+    if problems:
+        failed = True
+    elif spares is not None:
+        print(f"scan chains: {len(spare_flops)} listed spare flops off the chains,"
+              " SI, SE and D on ties of their cluster")
 
     # Write the report and the bench's plusargs
     with open(args.report, "w") as report:
@@ -170,6 +225,9 @@ def main():
         for chain, length, parity, gated, first, last in rows:
             report.write(f"{chain:>5}  {length:>6}  {parity:>8}  {gated:>6}  {first.lstrip(chr(92))} ... {last.lstrip(chr(92))}\n")
         report.write(f"\n{stitched} flops on {len(rows)} chains, {scan_flops} scan flops in the netlist\n")
+        if spares is not None:
+            report.write(f"{len(spare_flops)} listed spare flops left off the chains, {len(problems)} problems with"
+                         " them\n")
         report.write("Gated counts the flops whose clock passes a clock gate with a test enable\n")
         report.write("that scan_en does not drive, so that they need not shift.\n")
     with open(args.plusargs, "w") as plusargs:
