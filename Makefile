@@ -358,3 +358,4 @@ views: $(VIEWS) $(VIEWS_CHECKS)
 	@echo "views: checking $(VIEWS_DIR)"
 	python3 scripts/check_views.py --views $(VIEWS_DIR)
 	python3 scripts/check_handoff_timing.py --work $(VIEWS_WORK)
+include tools/eco.mk
