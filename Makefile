@@ -357,5 +357,5 @@ VIEWS_CHECKS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_WORK)/ch
 views: $(VIEWS) $(VIEWS_CHECKS)
 	@echo "views: checking $(VIEWS_DIR)"
 	python3 scripts/check_views.py --views $(VIEWS_DIR)
-	python3 scripts/check_handoff_timing.py --work $(VIEWS_WORK)
+	python3 scripts/check_handoff_timing.py --work $(VIEWS_WORK) --spares $(SPARES)
 include tools/eco.mk

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import spare_report
+
 CLOCKS = ("core_clk", "apb_pclk")
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
@@ -108,8 +110,23 @@ def shown(value):
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off timing with the views sessions")
     parser.add_argument("--work", default="build/views/work")
+    parser.add_argument("--spares", required=True, help="spare cell list (spare_cells.csv), or none")
     args = parser.parse_args()
     failures = []
+
+    # Name the spare flops' clock pins
+    # A spare flop's clock gate has its enables tied low, so the timer sees a
+    # constant at the flop and lists its clock pin as unclocked in every mode.
+    # That is intended until a change opens the gate, so exactly these pins
+    # may stand open.
+    try:
+        spares = spare_report.load_spares(args.spares)
+    except (OSError, ValueError, spare_report.SpareError) as error:
+        say(f"error: {error}")
+        print("HANDOFF TIMING FAIL")
+        sys.exit(1)
+    spare_clocks = {("unclocked_register/latch_pins", f"{spare.cell}/CLK")
+                    for spare in (spares or {}).values() if spare.kind == "flop"}
 
     # Read the sessions' numbers and figures
     try:
@@ -191,12 +208,14 @@ def main():
 
     # Check that nothing is left open beyond what the views session leaves
     # The views sessions time the functional mode only, so the shift mode must
-    # leave nothing open.
+    # leave nothing open but the spare flops' clocks.
     for mode in MODES:
         for corner in CORNERS:
-            allowed = views[corner]["open"] if mode == "func" else set()
+            allowed = (views[corner]["open"] if mode == "func" else set()) | spare_clocks
             extra = sorted(checks[mode, corner]["open"] - allowed)
-            say(f"{mode} {corner}: {len(checks[mode, corner]['open'])} open items, {len(extra)} beyond the views session's")
+            spare_open = len(checks[mode, corner]["open"] & spare_clocks)
+            say(f"{mode} {corner}: {len(checks[mode, corner]['open'])} open items, {spare_open} of them spare flop"
+                f" clocks, {len(extra)} beyond the views session's")
             for kind, item in extra[:10]:
                 failures.append(f"{mode} {corner}: {kind.replace('_', ' ')}: {item}")
             if len(extra) > 10:
