@@ -21,7 +21,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all model cases bench arith synth equivalence floorplan place cts route final early early-placed placement-units check-layout check-flow ci ci-layout signoff clean FORCE
+.PHONY: all model cases bench arith synth equivalence floorplan place cts route final early early-tree placement-units check-layout check-flow ci ci-layout signoff clean FORCE
 
 all: bench equivalence early final
 
@@ -112,10 +112,12 @@ build/make/early.passed: build/make/early.md5
 
 early: build/make/early.passed
 
-# The constraints and taps on the placed design, in every mode and corner
-early-placed: place
-	@echo "early: constraints and taps of both modes on $(PNR_DIR)/3_place.def"
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out build/signoff-early-placed
+# The constraints and taps on the design with its clock tree, in every mode
+# and corner. The spare clock gates' inputs stay open until the tree stage,
+# so on the placed design the spare flops read as unclocked.
+early-tree: cts
+	@echo "early: constraints and taps of both modes on $(PNR_DIR)/4_cts.def"
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_cts.def --out build/signoff-early-tree
 
 # The final layout's slack, on its extracted wires, and the router's
 # violations against the open items
@@ -152,7 +154,7 @@ ci-layout:
 	$(MAKE) --no-print-directory synth equivalence
 	@echo "ci: layout at full size through detailed routing to the final database"
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory early-placed
+	$(MAKE) --no-print-directory early-tree
 	$(MAKE) --no-print-directory pnr-check
 	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory cells-by-stage
