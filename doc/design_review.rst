@@ -7,7 +7,8 @@ reading of the plan added cases S1 to S6, and a reading of the signed-off
 layout, its constraints and its records as a chip integrator reads them added
 C1 to C4. The recovery of area and power for release 1.1 added the cases
 A1 to A5 found in the released layout, and a reading of that plan added P1 to
-P5. Each row gives the failing case, its severity, the fix now in the
+P5. Release 1.2 added the cases M1 to M3, for spare cells, room on the clock
+and a metal-only change, and a reading of that plan added Q1 to Q8. Each row gives the failing case, its severity, the fix now in the
 specification, and the run or test that covers it.
 A run named here is a bench run (``+test=NAME``) unless it says otherwise.
 
@@ -285,3 +286,88 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
      - Each change is judged at the stage that shows it: the restitch at the
        tree, with the hold buffers counted there.
      - ``runs/layout_7``.
+   * - M1
+     - Release 1.1 holds no spare cell, so any logic change after tape-out
+       needs new base masks.
+     - serious
+     - Clusters of a 17-cell spare kit, placed from the registers and the
+       control units and fixed after placement (Spare cells).
+     - ``make spare-report`` and ``make cells-by-stage`` on release 1.2
+       (``runs/layout_12``).
+   * - M2
+     - The tree repair aims at the registers' window on the placement's
+       estimate, and routing adds spread it doesn't see, so a load added to a
+       leaf breaks the 60 ps skew limit, and the worst clock pin sits at
+       48.7 ps of 50.
+     - serious
+     - Clock gates and tree buffers strengthened, leaves balanced below the
+       latest register, and the leaf drivers' threshold voltage trimmed on the
+       routed extraction (Clock tree and idle power).
+     - ``make check-clock-skew`` on release 1.2 (``runs/layout_12``).
+   * - M3
+     - A spare plan serves only once a change made on it has been judged, and
+       the flow has no stage for a metal-only change.
+     - serious
+     - ``make eco``: a scripted change on the routed database that reroutes
+       only the changed nets with every other wire held, and writes its own
+       DEF, GDS, netlist and extraction.
+     - The trial and its whole sign-off run (``runs/metal_trial_1``).
+   * - Q1
+     - Spare clock pins on ties read as unclocked registers, and a
+       ``dont_touch`` gate on a leaf stops the tree builder.
+     - serious
+     - Spare flops behind their cluster's spare clock gate, whose enable and
+       test enable are tied low and whose clock pin joins a gated branch after
+       the tree is built. No flop or gate is ``dont_touch``.
+     - Sign-off's ``constrained`` and ``clocks`` groups and
+       ``make check-clock-skew`` on release 1.2.
+   * - Q2
+     - Spare scan flops off the chains fail the project's scan checks.
+     - serious
+     - ``make pnr-check`` and ``make scan-sim`` exempt exactly the spare list,
+       and check each listed flop's scan input, scan enable and D on ties.
+     - ``make pnr-check``, ``make scan-sim`` and ``make spare-report`` on
+       release 1.2.
+   * - Q3
+     - A trial judged only by ``frozen``, ``equiv``, ``slack`` and
+       ``electrical`` would pass an open on a spliced net or a GDS without
+       vias, and never runs the bench on the changed netlist.
+     - serious
+     - A whole sign-off run of the trial's own configuration.
+     - ``runs/metal_trial_1``.
+   * - Q4
+     - The skew check can't measure the trial and passes without an
+       extraction.
+     - serious
+     - ``make check-clock-skew-of`` takes a DEF and an extraction, and the
+       check fails when the extraction is missing (seen to fail once).
+     - The trial's skew before and after (``runs/metal_trial_1``).
+   * - Q5
+     - Buffering the trunk doesn't lower the worst clock pin, which hangs on
+       an inferred ``ICGx1`` that repair may not size.
+     - serious
+     - The tree repair sizes clock gates as well as buffers, judged at the
+       clock tree stage.
+     - ``make check-clock-skew`` at the slow corner on release 1.2.
+   * - Q6
+     - The aim allowed no power for the clock cells of M2.
+     - minor
+     - The added clock cells are allowed, counted by class, with the idle
+       ratio held at 15%.
+     - ``make check-power-ratio`` and ``make cells-by-stage`` on release 1.2.
+   * - Q7
+     - Two readings of where the root gates stand.
+     - minor
+     - The specification now says what the layout does: all eight at the die
+       centre, and why.
+     - The specification (Clock tree and idle power) against
+       ``flow/cts_setup.tcl``.
+   * - Q8
+     - A trial of buffers and a flop alone never uses a spare logic gate or
+       clock gate, nor leaves a bypassed gate unloaded.
+     - minor
+     - The trial rebuilds one APB read-path gate from a spare NAND2 and
+       inverters and opens a spare clock gate, and its own list exempts the
+       bypassed gate.
+     - ``runs/metal_trial_1`` and ``make cells-by-stage`` on the changed
+       netlist.

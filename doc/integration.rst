@@ -6,12 +6,14 @@ accelerator. Four copies are planned, one per detector quadrant, each behind
 its track finders. The block is one flat hard macro with its own power grid up
 to M9.
 
-The figures in these notes are those of release 1.1, layout 11 of commit
-``7efa33d`` (``runs/layout_11``), where a section doesn't name another layout.
-Its pins, outline, grid and clock root are release 1.0's. Against release
-1.0, the track data hold the last beat while ``trk_tvalid`` is low, in place of
-zeros (Interface, Ports), and ``apb_presetn`` has a hold check into the APB
-side's reset synchronizer (Resets).
+The figures in these notes are those of release 1.2, layout 12 of commit
+``557f007`` (``runs/layout_12``), where a section doesn't name another
+layout. Its pins, outline, grid and clock root are release 1.0's. Release
+1.2 adds spare cells for metal-only changes (Spare cells and metal-only
+changes) and a clock tree with room for them. Against release 1.0, the track
+data hold the last beat while ``trk_tvalid`` is low, in place of zeros
+(Interface, Ports), and ``apb_presetn`` has a hold check into the APB side's
+reset synchronizer (Resets).
 
 Hand-off views
 --------------
@@ -61,8 +63,8 @@ Each timing view holds the long-life grade's derates already. Don't derate the
 block's cell again at the top. The views leave out the exceptions that name
 pins inside the block, which are the crossing bounds between the two clocks.
 
-The figures below come from ``make views`` on layout 11 of ``7efa33d``
-(``runs/layout_11``). Clock-to-output is the first entry of each table,
+The figures below come from ``make views`` on layout 12 of ``557f007``
+(``runs/layout_12``). Clock-to-output is the first entry of each table,
 at the lightest load, over the outputs of both clocks.
 
 .. list-table::
@@ -73,25 +75,26 @@ at the lightest load, over the outputs of both clocks.
      - Slow
      - Fast
    * - Worst setup slack in the session
-     - +14.9 ps
-     - +208.3 ps
+     - +14.4 ps
+     - +197.5 ps
    * - Worst hold slack in the session
-     - +16.9 ps
-     - +5.2 ps
+     - +14.4 ps
+     - +5.8 ps
    * - Clock-to-output, late
-     - 381.9 to 1,108.3 ps
-     - 214.0 to 568.3 ps
+     - 364.1 to 1,049.8 ps
+     - 208.1 to 543.1 ps
    * - Least period, ``core_clk`` and ``apb_pclk``
-     - 894.1 ps and 2,225.8 ps
-     - 519.5 ps and 1,107.4 ps
+     - 894.6 ps and 2,692.5 ps
+     - 525.8 ps and 1,347.5 ps
 
 The check found all 464 port bits of the netlist as pins of the abstract and of
 both timing views, both clocks as clock pins, and every one of the 396
-clock-to-output arcs of the fast view 40 to 49% below the slow one. It fails a
-fast figure within 5% of the slow one. On release 1.0's layout the late
-clock-to-output ran from 253.1 to 653.2 ps slow and 137.6 to 359.5 ps fast;
-which outputs moved on release 1.1 was not traced, and every output path meets
-its budget in the hand-off check below.
+clock-to-output arcs of the fast view 40 to 48% below the slow one. It fails a
+fast figure within 5% of the slow one. On release 1.1's layout the late
+clock-to-output ran from 381.9 to 1,108.3 ps slow and 214.0 to 568.3 ps fast,
+and on release 1.0's from 253.1 to 653.2 ps slow and 137.6 to 359.5 ps fast;
+which outputs moved was not traced, and every output path meets its budget
+in the hand-off check below.
 
 Two trials on the layout of 13:16 UTC, at ``48ae0a7``, show what the sessions
 guard against. A fast view written in one session with both corners loaded
@@ -136,12 +139,12 @@ one for hold. For an output the router takes the early arrival for setup and
 the late one for hold, and credits the tree that the launching register shares
 with the reference, while OpenSTA takes the late arrival for setup and the
 early one for hold, with no credit. On this layout the reference's late arrival
-lies 49.1 ps past the mean at the slow corner on ``core_clk``, so the port
+lies 49.2 ps past the mean at the slow corner on ``core_clk``, so the port
 checks of the two forms differ by that much. The plain numbers keep the budgets
 as written in any timer.
 
 Time each corner with its own file, setup and hold alike. The means of the two
-corners lie 170.5 ps apart on ``core_clk`` and 92.7 ps on ``apb_pclk``, so a
+corners lie 183.3 ps apart on ``core_clk`` and 89.3 ps on ``apb_pclk``, so a
 file timed at the other corner moves every port check by that much and shows
 misses that aren't there. Both modes take the same means, since neither
 ``scan_en`` nor ``test_mode`` selects a path of the clock network.
@@ -181,14 +184,17 @@ time the source constraints, and fails when one of these checks fails.
    * - Messages
      - A session prints an error or a warning, or stops early.
 
-The figures below come from ``make views`` on layout 11 of commit
-``7efa33d``, the closed layout in ``build/pnr``. Every port path of the
-functional mode came within 0.001 ps of the views session's after the shift,
-and the worst paths between registers matched exactly. No check misses in
-either mode at either corner. In the functional mode the timer's set-up
-check lists ``apb_presetn`` and ``core_rst_n`` as inputs without a clocked
-input delay, and ``u_core_reset.meta`` as unconstrained, since only a
-``set_max_delay`` bounds its port; the views session lists the same. ``apb_presetn``'s maximum stands without a
+The figures below come from ``make views`` on layout 12 of commit
+``557f007``. Every port path of the functional mode came within 0.001 ps of
+the views session's after the shift, and the worst paths between registers
+matched exactly. No check misses in either mode at either corner. In the
+functional mode the timer's set-up check lists ``apb_presetn`` and
+``core_rst_n`` as inputs without a clocked input delay, and
+``u_core_reset.meta`` as unconstrained, since only a ``set_max_delay`` bounds
+its port; the views session lists the same. It also lists the clock pins of
+the 454 spare flops as unclocked, in both modes, since their clock gates'
+enables are tied low; the check lets exactly the flops of the spare list
+stand so, and fails on any other. ``apb_presetn``'s maximum stands without a
 clock, beside a clocked minimum, and the timer warns once on it (STA-9736),
 in the views sessions too.
 
@@ -203,55 +209,55 @@ in the views sessions too.
      - To outputs
      - Views session, all
    * - Functional, slow, setup
-     - 14.9
-     - 14.9
-     - 61.6
-     - 68.6
-     - 14.9
+     - 14.4
+     - 14.4
+     - 66.3
+     - 61.0
+     - 14.4
    * - Functional, slow, hold
-     - 16.9
-     - 16.9
-     - 101.4
-     - 68.8
-     - 16.9
+     - 14.4
+     - 14.4
+     - 89.8
+     - 67.1
+     - 14.4
    * - Functional, fast, setup
-     - 230.0
-     - 389.5
-     - 230.0
-     - 231.1
-     - 208.3
+     - 222.0
+     - 383.2
+     - 222.0
+     - 228.8
+     - 197.5
    * - Functional, fast, hold
-     - 5.2
-     - 5.2
+     - 5.8
+     - 5.8
      - 36.9
-     - 29.5
-     - 5.2
+     - 33.5
+     - 5.8
    * - Shift, slow, setup
-     - 4500.9
-     - 7774.0
-     - 4500.9
-     - 5987.8
+     - 4358.4
+     - 7688.1
+     - 4358.4
+     - 6039.3
      - not timed
    * - Shift, slow, hold
-     - 16.9
-     - 16.9
-     - 101.4
-     - 68.8
+     - 14.4
+     - 14.4
+     - 89.8
+     - 67.1
      - not timed
    * - Shift, fast, setup
-     - 5760.1
-     - 8892.6
-     - 5760.1
-     - 6498.3
+     - 5691.5
+     - 8853.9
+     - 5691.5
+     - 6520.3
      - not timed
    * - Shift, fast, hold
-     - 5.2
-     - 5.2
+     - 5.8
+     - 5.8
      - 36.9
-     - 29.5
+     - 33.5
      - not timed
 
-The views session's worst setup at the fast corner, 208.3 ps, is a port path,
+The views session's worst setup at the fast corner, 197.5 ps, is a port path,
 which it times against the reference register instead of the mean. On release
 1.0's layout, with the
 ``-max`` number of the ``trk_*`` inputs in ``ambiguity_solver_func_slow.sdc``
@@ -261,7 +267,8 @@ session's path after the shift.
 On release 1.0's layout OpenSTA 3.1 read all four files with the netlist and
 the SPEF without an error, and in the functional mode its worst setup slack
 between registers came within 0.5 ps of the router's at the slow corner and
-0.1 ps at the fast one; that comparison was not repeated on release 1.1. In the
+0.1 ps at the fast one; that comparison was not repeated on releases 1.1 and
+1.2. In the
 shift mode OpenSTA leaves endpoints untimed, as the next section explains.
 
 Scan shift timing
@@ -441,26 +448,27 @@ the mean arrival in the table, and allow for the block's own skew around it.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - ``core_clk`` at the block's registers and SRAMs, layout 11
+   * - ``core_clk`` at the block's registers and SRAMs, layout 12
      - Slow
      - Fast
    * - Mean arrival, between early and late (hand-off SDC)
-     - 419.0 ps
-     - 248.5 ps
+     - 458.0 ps
+     - 274.7 ps
    * - Insertion delay, late, derated
-     - 442.6 to 502.0 ps
-     - 259.8 to 297.5 ps
+     - 490.7 to 534.9 ps
+     - 287.6 to 326.9 ps
    * - Skew
-     - 59.4 ps
-     - 37.7 ps
+     - 44.2 ps
+     - 39.4 ps
    * - Worst clock transition
-     - 48.7 ps
-     - 36.5 ps
+     - 42.2 ps
+     - 33.7 ps
 
-The mean arrival of ``apb_pclk`` is 244.3 ps slow and 151.7 ps fast. The
-figures come from ``make check-clock-skew`` and ``make views`` on layout 11
-of ``7efa33d``. The slow corner's skew keeps only 0.6 ps in hand of the
-requirements' 60 ps.
+The mean arrival of ``apb_pclk`` is 238.8 ps slow and 149.5 ps fast.
+The figures come from ``make check-clock-skew`` and ``make views`` on layout
+12 of ``557f007``. The skew counts the 454 spare flops at the arrival that
+opening their clock gate would give them, and a metal-only change that loads
+a leaf must be measured again with ``make check-clock-skew-of``.
 
 Resets
 ------
@@ -529,13 +537,13 @@ chip, since their drops add. The block's own drop, with ideal supplies on the
 rails, since the block was judged with all of them fed.
 
 With no traffic and both clocks running at the root, the standard cells draw
-4.9% of their full-load power (2.21 mW against 45.0 mW) at the typical
-corner (``make check-power-ratio`` on the routed netlist of layout 11, the
-testbench's
-workload window from 1,374 to 36,403 ns against its idle window from 36,405 to
-58,221 ns, both with both clocks running at the root). In the idle window the
-registers take 0.26 mW, the clock tree 0.97 mW and leakage 0.93 mW. Size
-the rack's idle budget on that figure (release 1.0: 5.29 mW).
+5.2% of their full-load power (2.50 mW against 48.3 mW) at the typical
+corner (``make check-power-ratio`` on the routed netlist of layout 12, the
+testbench's workload window from 1,374 to 36,403 ns against its idle window
+from 36,405 to 58,221 ns, both with both clocks running at the root). In the
+idle window the registers take 0.28 mW, the clock tree 1.22 mW and leakage
+0.97 mW. Size the rack's idle budget on that figure (release 1.1: 2.21 mW,
+release 1.0: 5.29 mW). The spares draw 0.003 mW of leakage.
 
 Four copies
 -----------
@@ -561,3 +569,36 @@ use, and ``scan_en`` high for shift. The ASAP7 scan flip-flop has only an
 inverted output, so a chain inverts the data that it shifts an odd number of
 times. The chain lengths and the inversion of each chain are listed by
 ``make scan-report``.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the base layers hold 227 clusters of spare cells, 3,632
+cells of 509.7 um² in all, so that a fault found after tape-out can be fixed
+by new metal masks alone. Every register lies within 24.3 um of a cluster's
+centre, and the control units have more clusters than the datapath
+(Spare cells in the specification). Each cluster holds two scan flops, a
+clock gate, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two INVx3,
+two BUFx4 and a tie of each level. ``spare_cells.csv`` and
+``spare_clusters.csv`` in the layout folder list every cell with its master
+and place, and every cluster with its centre and purpose, and ``make
+spare-report`` checks them against the final layout. The hand-off netlist,
+LEF, DEF and GDS carry the spares like any other cell.
+
+A spare cell is named ``spare_<cluster>_<kind>_<index>``. Its inputs sit on
+its cluster's ties, ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``, and
+its outputs are open. The two spare flops clock from the cluster's spare
+clock gate on net ``spare_<cluster>_gclk``. That gate's clock pin is on a
+gated branch of the tree, and its enable and test enable are on the low
+tie, so the flops stand still. A change that uses a flop moves the gate's
+enable to the high tie. The spare flops are on no scan chain.
+
+A metal-only change is written as a Tcl script of connections and run with
+``make eco ECO_FROM=<release folder> ECO_EDITS=<script> ECO_DIR=build/eco_<name>``.
+It removes the wiring of the changed nets alone, routes them with every
+other net held, and writes a DEF, netlist, extraction and GDS into its own
+folder, with a summary of the nets changed, the wire by layer and the cells
+left without a load. ``signoff/eco_trial.toml`` judges the result against
+the release's base layers, pins and outline, and ``make check-clock-skew-of``
+measures its clock. ``runs/metal_trial_1`` is a trial of each kind of spare
+on release 1.2.

@@ -232,7 +232,25 @@ extracted wires. Arrivals are propagated and derated. The skew is the range of
 late arrivals over every register and SRAM clock pin of ``core_clk``, and the
 range from the earliest early arrival to the latest late one is printed
 beside it. OpenSTA's skew between launch and capture of the timed paths is in
-the log too.
+the log too. From release 1.2 the check opens the spare clock gates in its own
+session, by lifting their tied enables, so that the spare flops count as
+sinks at the arrival that a change would give them. It fails when the
+extraction is missing, rather than estimate the wires from the placement,
+and it was seen to fail so once. ``make check-clock-skew-of`` runs it on any
+layout and extraction, such as a metal-only change's.
+
+The spare checks read the spare stage's list, ``spare_cells.csv``.
+``make spare-report`` checks that every listed spare stands in the final
+layout with its master, place, orientation and fixed status, its inputs on
+its own cluster's ties and its outputs open, and that a cluster lies within
+30 um of every register. ``make cells-by-stage`` exempts exactly the listed
+spares, and the cells that a metal-only change lists as left unloaded, from
+its check that every cell drives a load, and ``make pnr-check`` and ``make
+scan-sim`` exempt exactly the listed flops from their rule that every scan
+flop is on a chain, and check their scan input, scan enable and D on ties.
+Each of these checks was seen to fail on a layout or netlist changed to
+break it: a spare moved or rewired, an added cell driving nothing, a spare
+flop's scan input moved to another cluster's tie.
 
 The power check takes the windows from the RTL workload run in
 ``build/bench``, runs the workload on the routed netlist in Verilator with the

@@ -154,6 +154,15 @@ macros'.
      - 4 edges
      - 0
      - 62,075
+   * - :doc:`layout_12`
+     - ``557f007``
+     - final
+     - 0
+     - 0
+     - +5.8
+     - 1 edge
+     - 0
+     - 63,237
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
@@ -171,7 +180,7 @@ Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
 :doc:`signoff_3`, :doc:`signoff_4` (release 1.0), :doc:`signoff_5`, release
 1.1's whole run on layout 10, which the out-of-memory killer stopped nine
 groups in, and :doc:`signoff_6`, release 1.1's whole run on layout 11, which
-passed. The RTL freeze and its outline are in :doc:`rtl_freeze`,
+passed, and :doc:`signoff_7`, release 1.2's whole run on layout 12. The RTL freeze and its outline are in :doc:`rtl_freeze`,
 and the changes to it for release 1.1 in :doc:`register_recovery`.
 
 The cells of release 1.0's layout by the stage that added them are counted in
@@ -189,3 +198,7 @@ routing. None was taken. The rebuild of release 1.0 from its commit, with
 The floorplan trials, which left the floorplan as it is, are in
 :doc:`floorplan_trials`. Its row in the table gives trial 2, the first of them
 to reach the global route with setup met.
+
+Release 1.2's spare cells and clock room are in :doc:`layout_12`, and the
+metal-only trial on it, with its own whole sign-off run, in
+:doc:`metal_trial_1`.

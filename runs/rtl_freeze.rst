@@ -161,3 +161,11 @@ sign-off's own count (``synth_cells``). An earlier version of this table gave
 179,620 there, which that rebuild did not reproduce. The cell counts between steps move by
 up to 2,000 for reasons outside the changed units, because synthesis sizes the
 solver's paths afresh in every run.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no RTL: ``rtl/`` is that of release 1.1, and ``git log
+8041012..36104d2 -- rtl`` lists no commit. Its spare cells and clock changes
+are all in the layout, and the locked bench passes unchanged
+(:doc:`signoff_7`).
