@@ -247,8 +247,8 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        registers, which are clocked in every cycle.
      - moderate
      - The crossing's staging, configuration and snapshot words sit behind
-       clock gates of their own, and the track output registers load only
-       with a beat.
+       clock gates of their own, and the track data registers stay clocked
+       off outside the candidate and resolve phases.
      - ``runs/idle_power_1.0`` for the classes, and ``make
        check-power-ratio`` on release 1.1's layout 11: idle 2.21 mW, 4.9%
        of full load (``runs/layout_11``).

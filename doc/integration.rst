@@ -10,10 +10,9 @@ The figures in these notes are those of release 1.2, layout 12 of commit
 ``557f007`` (``runs/layout_12``), where a section doesn't name another
 layout. Its pins, outline, grid and clock root are release 1.0's. Release
 1.2 adds spare cells for metal-only changes (Spare cells and metal-only
-changes) and a clock tree with room for them. Against release 1.0, the track
-data hold the last beat while ``trk_tvalid`` is low, in place of zeros
-(Interface, Ports), and ``apb_presetn`` has a hold check into the APB side's
-reset synchronizer (Resets).
+changes) and a clock tree with room for them. Against release 1.0,
+``apb_presetn`` has a hold check into the APB side's reset synchronizer
+(Resets).
 
 Hand-off views
 --------------

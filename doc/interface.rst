@@ -67,9 +67,8 @@ Every stream output (``*_tready`` of the inputs, ``trk_tvalid``, ``trk_tdata``,
 ``trk_tuser``, ``trk_tlast``) comes straight from a flip-flop, and every stream
 input goes straight into one.
 
-While ``trk_tvalid`` is low, ``trk_tdata`` and ``trk_tuser`` hold the last beat
-that left, and after a core reset they are unknown until the first beat.
-Sample them only with ``trk_tvalid`` high, as AXI4-Stream asks.
+While ``trk_tvalid`` is low, the values of ``trk_tdata`` and ``trk_tuser`` are
+free. Sample them only with ``trk_tvalid`` high, as AXI4-Stream asks.
 
 Beat formats
 ------------
@@ -171,13 +170,14 @@ Storage and limits
 * A hit is stored in engine ``sector``, hit bank ``layer[3:2]``, at address
   ``{layer[1:0], index}``, with its usage count cleared.
 * A hit beat whose ``sector`` is ``ENGINES`` or more, or that has ``empty`` set,
-  stores nothing. Its ``tlast`` still ends the hit phase. The first kind is
-  counted in ``BAD_HITS``.
-* A candidate beat whose ``sector`` is ``ENGINES`` or more is dropped and
-  counted in ``BAD_CANDS``. Its ``tlast`` still ends the candidate phase.
+  stores nothing. Its ``tlast`` still ends the hit phase. Only a beat of the
+  first kind without ``empty`` is counted in ``BAD_HITS``.
 * A candidate beat whose ``parity`` differs from the event's (the parity of its
-  first hit beat) is dropped and counted in ``RESYNC_CANDS``, and its ``tlast``
-  does not end the phase.
+  first hit beat) is dropped and counted in ``RESYNC_CANDS``, whatever its
+  ``sector``, and its ``tlast`` does not end the phase.
+* A candidate beat of the event's parity whose ``sector`` is ``ENGINES`` or
+  more is dropped and counted in ``BAD_CANDS``. Its ``tlast`` still ends the
+  candidate phase.
 * An engine stores the first 256 candidates of an event that have at least
   ``MIN_HITS`` valid slots. Further ones are taken and dropped, and counted in
   that engine's ``OVERFLOW``. Candidates with fewer valid slots are counted in
@@ -254,10 +254,14 @@ stop, and no trailer is sent for it. After the reset:
 So the stream sources need no reset of their own: the block finds the next
 whole event on each stream by itself.
 
-APB reset alone. The APB registers return to their reset values, including the
-committed set. The core keeps its copy of the configuration, and events go on
-unchanged, until the next commit. An access that was in progress when the
-reset arrived is abandoned.
+APB reset alone. The working registers and the committed set return to their
+reset values. ``CORE_READY`` and ``SNAPSHOT_VALID`` show the core's state at
+once, and counter reads return the last snapshot that the core took. The core
+keeps its copy of the configuration, and events go on unchanged, until the next
+commit. An access that was in progress when the reset arrived is
+abandoned. A ``COMMIT`` or ``SNAPSHOT`` write abandoned this way may still take
+effect in the core: later events may run on the abandoned commit's set, and
+the snapshot may be taken.
 
 Access to core-side state while the core is in reset. A ``SNAPSHOT`` write or a
 counter read while the core is in reset or waiting for its configuration
@@ -272,11 +276,17 @@ APB registers
 -------------
 
 The APB slave follows AMBA APB: a setup cycle, then access cycles until
-``apb_pready``. Every access completes in its first access cycle, except a
-``SNAPSHOT`` write, which waits for the core. Addresses are byte addresses of
-32-bit registers; bits 1:0 of ``apb_paddr`` are ignored. Unused bits read as 0.
-An address that is not listed reads 0, ignores writes and ends with
-``apb_pslverr``.
+``apb_pready``. Every access completes in its first access cycle, with two
+exceptions. A ``SNAPSHOT`` write waits for the core (see `Counters`_). An
+access whose setup cycle ends at edge k = 1 to 3 after ``apb_presetn`` rises
+can find the APB logic still in reset. It then has up to 4 − k wait states,
+until the logic has left reset, and takes effect after them.
+
+Addresses are byte addresses of 32-bit registers; bits 1:0 of ``apb_paddr`` are
+ignored. Unused bits read as 0. An address that is not listed reads 0, ignores
+writes and ends with ``apb_pslverr``. A write to a read-only register (``ID``,
+``STATUS`` or a counter) does nothing, and a read of ``CONTROL`` returns 0.
+Both complete without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -300,26 +310,29 @@ An address that is not listed reads 0, ignores writes and ends with
        and send it to the core. Bit 1 ``SNAPSHOT``: copy all counters into
        the snapshot, waiting until the core has done so. Both can be written
        together. A ``COMMIT`` while ``COMMIT_BUSY`` is set is ignored and
-       ends with ``apb_pslverr``.
+       ends with ``apb_pslverr``, also during a core reset and the resend
+       after it. A write of 3 while ``COMMIT_BUSY`` is set and ``CORE_READY``
+       is 1 still takes the snapshot, waiting for the core, and then ends with
+       ``apb_pslverr``.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
-     - Bit 0 ``COMMIT_BUSY``: a transfer to the core is in flight. Bit 1
-       ``CORE_READY``: the core is out of reset and holds a configuration.
-       Bit 2 ``SNAPSHOT_VALID``: a snapshot was taken since the last core reset.
+     - 0x1
+     - Bit 0 ``COMMIT_BUSY``: a transfer to the core is in flight, or
+       ``CORE_READY`` is 0. Bit 1 ``CORE_READY``: the core is out of reset
+       and holds a configuration. Bit 2 ``SNAPSHOT_VALID``: a snapshot was taken since the last core reset.
    * - 0x010
      - ``MIN_HITS``
      - RW
      - 7
-     - Bits 4:0. Fewest hits a candidate may keep. A write below 3 stores 3,
-       above 16 stores 16.
+     - Bits 4:0. Fewest hits a candidate may keep. A write whose bits 4:0
+       are below 3 stores 3, above 16 stores 16 (0x23 stores 3).
    * - 0x014
      - ``SHARE_LIMIT``
      - RW
      - 1
      - Bits 1:0. A hit is shared when its usage count is at least this. A
-       write of 0 stores 1.
+       write whose bits 1:0 are 0 stores 1 (0x104 stores 1).
    * - 0x018
      - ``W_HIT``
      - RW
@@ -344,7 +357,8 @@ An address that is not listed reads 0, ignores writes and ends with
      - ``CYCLES``
      - RO
      - 0
-     - Snapshot: ``core_clk`` cycles since the core left reset (32 bits).
+     - Snapshot: ``core_clk`` edges counted from edge 4 after ``core_rst_n``
+       rises (32 bits). A snapshot reads a multiple of 16.
    * - 0x104
      - ``EVENTS``
      - RO
@@ -370,47 +384,50 @@ An address that is not listed reads 0, ignores writes and ends with
      - RO
      - 0
      - Snapshot: candidate beats dropped for their parity (16 bits).
-   * - 0x200 + 0x40E + 0x00
+   * - 0x200 + 0x40·E + 0x00
      - ``ACCEPTED[E]``
      - RO
      - 0
      - Snapshot, engine E: tracks accepted (16 bits).
-   * - 0x200 + 0x40E + 0x04
+   * - 0x200 + 0x40·E + 0x04
      - ``STRIPPED[E]``
      - RO
      - 0
-     - Candidates stripped and reinserted.
-   * - 0x200 + 0x40E + 0x08
+     - Candidates stripped and reinserted (16 bits).
+   * - 0x200 + 0x40·E + 0x08
      - ``DROPPED[E]``
      - RO
      - 0
-     - Candidates dropped in the resolve phase, zero determinant included.
-   * - 0x200 + 0x40E + 0x0C
+     - Candidates dropped in the resolve phase, zero determinant included
+       (16 bits).
+   * - 0x200 + 0x40·E + 0x0C
      - ``LOAD_DROPPED[E]``
      - RO
      - 0
-     - Candidates dropped at load: too few hits, or a zero determinant.
-   * - 0x200 + 0x40E + 0x10
+     - Candidates dropped at load: too few hits, or a zero determinant
+       (16 bits).
+   * - 0x200 + 0x40·E + 0x10
      - ``ZERO_DET[E]``
      - RO
      - 0
-     - Fits with a zero determinant, at load or in the resolve phase.
-   * - 0x200 + 0x40E + 0x14
+     - Fits with a zero determinant, at load or in the resolve phase
+       (16 bits).
+   * - 0x200 + 0x40·E + 0x14
      - ``OVERFLOW[E]``
      - RO
      - 0
-     - Candidates beyond the 256 that fit.
-   * - 0x200 + 0x40E + 0x18
+     - Candidates beyond the 256 that fit (16 bits).
+   * - 0x200 + 0x40·E + 0x18
      - ``DECISIONS[E]``
      - RO
      - 0
      - Resolve decisions: accepts, strips and drops (16 bits, wraps).
-   * - 0x200 + 0x40E + 0x1C
+   * - 0x200 + 0x40·E + 0x1C
      - ``HOLDS[E]``
      - RO
      - 0
-     - Frames whose popped candidate was held by the accept rule.
-   * - 0x200 + 0x40E + 0x20
+     - Frames whose popped candidate was held by the accept rule (16 bits).
+   * - 0x200 + 0x40·E + 0x20
      - ``MAX_LOOP[E]``
      - RO
      - 0
@@ -423,9 +440,11 @@ and wrap.
 Configuration
 ~~~~~~~~~~~~~
 
-The working registers (0x010 to 0x07C) are read and written freely. A
-``COMMIT`` copies all of them at once into the committed set and starts a
-transfer to the core. ``COMMIT_BUSY`` is set until the core has taken the
+The working registers (``MIN_HITS`` to ``W_CHI`` and ``RADIUS[0]`` to
+``RADIUS[15]``) are read and written freely. A ``COMMIT`` copies all of them at
+once into the committed set and starts a transfer to the core at the end of the
+write's setup cycle, so an event that starts before the write completes may
+already run on the new set. ``COMMIT_BUSY`` is set until the core has taken the
 whole set, which it does only between events: after a trailer has been taken
 and before the first hit beat of the next event. The next event then runs on
 it. After every core reset the APB side sends the committed set again by
@@ -436,7 +455,7 @@ Counters
 
 A ``SNAPSHOT`` write raises a request that the core takes at its next frame
 boundary (every 16 ``core_clk`` cycles). The core copies every counter in that
-cycle, and the write completes after the answer returns, within about 6
-``apb_pclk`` cycles. Counter reads then return the snapshot without waiting.
-Take differences of two snapshots to measure rates: both are taken at frame
+cycle, and the write completes after the answer returns. While the core runs,
+the write has 4 or 5 wait states. Counter reads then return the snapshot
+without waiting. Take differences of two snapshots to measure rates: both are taken at frame
 boundaries.
