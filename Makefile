@@ -21,7 +21,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all model cases bench arith synth equivalence floorplan place cts route final early early-tree placement-units check-layout check-flow ci ci-layout signoff clean FORCE
+.PHONY: all model cases bench directed arith synth equivalence floorplan place cts route final early early-tree placement-units check-layout check-flow ci ci-layout signoff clean FORCE
 
 all: bench equivalence early final
 
@@ -49,6 +49,11 @@ build/make/bench.passed: build/make/bench.md5
 	touch $@
 
 bench: build/make/bench.passed
+
+# Directed benches of core resets: the cases with several cut events, and
+# SNAPSHOT writes and counter reads swept across the fall of core_rst_n
+directed:
+	scripts/run_directed.sh
 
 # Unit bench of the fit arithmetic on the vectors in tests/cases/arith
 arith:
@@ -138,8 +143,8 @@ placement-units: place
 # The bench checks and the layout share no files, so the bench checks run in
 # the background and their log is shown once the layout's checks are done.
 ci:
-	@echo "ci: reference model and the unit bench of the fit arithmetic"
-	$(MAKE) --no-print-directory model arith
+	@echo "ci: reference model, the unit bench of the fit arithmetic and the directed core reset benches"
+	$(MAKE) --no-print-directory model arith directed
 	@echo "ci: design, bench, coverage and mutants in the background, log in build/ci-bench.log"
 	@mkdir -p build
 	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \

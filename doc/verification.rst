@@ -60,6 +60,90 @@ place in the frame, because the core took a request that was still crossing
 when it left reset. The core now takes a request only once it has seen it low
 after its reset.
 
+Core reset benches
+------------------
+
+Two directed benches check what a core reset does to the streams and to the
+APB side. ``make directed`` builds both on the RTL and runs them, and
+``scripts/run_directed.sh`` takes another RTL folder as its argument, so that
+you can run them on a kept release. Each run prints one ``pass`` or ``FAIL``
+line, and the script ends with a count and exits non-zero on any failure or a
+failed build. Both benches are built by Verilator, as the top-level bench is,
+and the whole script takes about 35 s, most of it for the two builds.
+
+The bench ``tb/resync_tb.sv`` reads the case folders of the top-level bench.
+Its phase model follows the rule of the Interface page, section Resets: it
+counts the events that a core reset cut between their first hit beat and
+their last candidate beat, keeps that count through later resets, and lets
+a stale ``cand_tlast`` end nothing while the count is above zero. It compares
+every track beat and trailer of every whole event with the model, each
+engine's order exactly, and fails on an extra or missing beat, a differing
+counter, an unknown stream flag, a stream ready outside its phase or a
+watchdog time-out. It runs each of the five cases below twice, with every core
+reset where the case puts it and 5 core cycles later, and the three single-cut
+cases once as a check of the bench itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Core resets, after one whole event on a committed configuration
+   * - ``reset_twice_hits``
+     - After the fourth hit beat of A, then after the fourth of B. C, D and E
+       must come out whole.
+   * - ``reset_twice_drop``
+     - After the fourth hit beat of A, then in the candidate phase of B while
+       A's candidate beats are still being dropped.
+   * - ``reset_hits_cands``
+     - After the fourth hit beat of A, after B's third own candidate, and
+       after the fourth hit beat of C. D takes B's and C's candidate beats
+       for its own if the block tells them by parity alone.
+   * - ``reset_three_hits``
+     - After the fourth hit beat of A, B and C in turn.
+   * - ``reset_three_drop``
+     - After the fourth hit beat of A and of B, then in the candidate phase
+       of C once A's candidate beats are dropped and B's are being dropped.
+
+Every event has 3 to 6 candidates in each engine. ``model/make_cases.py``
+writes the cases and checks that each would come out otherwise if the block
+dropped a cut event's candidates by parity alone. The counters leave out
+``RESYNC_HITS`` and ``RESYNC_CANDS``, because the number of beats dropped
+depends on where the reset lands.
+
+The bench ``tb/core_reset_apb_tb.sv`` needs no case. It runs the block idle on
+the reset configuration and moves a core reset across one APB access at a
+time. The delay from the fall of ``core_rst_n`` to the access's setup edge
+(the ``apb_pclk`` edge that samples ``apb_psel``) runs from -10 ns to 30 ns in
+steps of 0.1 ns, and each sweep is repeated with the ``core_clk`` edges 150,
+450 and 750 ps after the APB edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Sweep
+     - Check
+   * - ``SNAPSHOT`` write
+     - A core reset of 16 cycles. Once ``CORE_READY`` has fallen and risen
+       again, no ``STATUS`` read may show ``SNAPSHOT_VALID`` and every
+       counter must read 0 without an error. A new ``SNAPSHOT`` must then
+       complete and ``STATUS`` read 0x6.
+   * - Counter read
+     - A snapshot is taken and ``CYCLES`` read back, then a core reset of 20
+       cycles meets a read of ``CYCLES``. The read must end either with
+       ``apb_pslverr`` and 0 or without an error and the value read before.
+
+In every one of the 2,406 resets the first ``STATUS`` read that showed
+``CORE_READY`` again also showed ``COMMIT_BUSY`` (0x3), on both RTL versions
+below. The bench waits for ``COMMIT_BUSY`` to clear and then expects exactly
+0x2.
+
+Both benches fail on release 1.2's RTL and pass on release 1.3's. The runs
+and the measured answer times of the APB side are in ``runs/core_reset_1_3``.
+The benches do not check a core reset together with an APB reset, which
+clears the count of cut events, nor the limit of 255 cut events.
+
 Scan shift
 ----------
 

@@ -9,7 +9,8 @@ import fit_math
 from solver_model import (ADDR_CONTROL, ADDR_CYCLES, ADDR_ENGINE, ADDR_ID, ADDR_MIN_HITS,
                           ADDR_RADIUS, ADDR_SHARE_LIMIT, ADDR_STATUS, ADDR_W_CHI, ADDR_W_HIT,
                           ADDR_W_HOLE, BLOCK_COUNTERS, CONTROL_COMMIT, ENGINE_COUNTERS, ENGINE_STRIDE,
-                          ENGINES, ApbRegisters, Block, Config, Engine, cand_beat, hit_beat, stream)
+                          ENGINES, ApbRegisters, Block, Config, Engine, UndefinedHit, cand_beat, hit_beat,
+                          stream)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 DONT_CARE = 0xFFFFFFFF
@@ -450,11 +451,13 @@ class Run:
         self.snapshots.append(len(self.events))
         self.op(OP_SNAPSHOT, len(self.snapshots) - 1, 0)
 
-    def simulate(self, switch=None):
+    def simulate(self, switch=None, block=None):
         """Run the model over the whole run; kind 2 events from switch on use their alternate."""
-        block = Block()
+        block = Block() if block is None else block
         hits = stream(line for spec in self.events for line in spec.hits)
         cands = stream(line for spec in self.events for line in spec.cands)
+        hit_total = len(hits)
+        cand_total = len(cands)
         results = []
         groups = []
         for number, spec in enumerate(self.events):
@@ -468,6 +471,11 @@ class Run:
                 phase, count = self.cuts[number]
                 if phase == "hits":
                     block.feed_hits(hits, count)
+                elif phase == "hits_taken":
+                    block.feed_hits(hits, count - (hit_total - len(hits)))
+                elif phase == "cands_taken":
+                    block.feed_hits(hits)
+                    block.feed_cands(cands, count - (cand_total - len(cands)))
                 else:
                     block.feed_hits(hits)
                     block.feed_cands(cands, count if phase == "cands" else None)
@@ -814,6 +822,90 @@ def reset_run(name, seed, phase, length, new_config, snapshot_delay=None):
     return run
 
 
+# Several cut events in a row
+CUT_RESET_CYCLES = 20
+
+# Beats that can still be taken between the end of a wait op and the edge at
+# which the reset reaches the logic: the op's own cycle, the reset's random
+# phase, edges 1 to 3 after the fall, and the few cycles by which the directed
+# bench may delay a reset. A cut must land this far inside the stretch of
+# beats that it aims at, or it can fall into the next event. No APB access
+# comes between two cuts, because the wait op would only start after it and
+# could find its count long passed.
+CUT_SLACK = 16
+
+
+class ParityOnlyBlock(Block):
+    """The release 1.2 ingress, which tells a cut event's candidates by parity alone."""
+
+    def core_reset(self):
+        super().core_reset()
+        self.owed = 0
+
+
+def parity_only_differs(run):
+    """Some whole event comes out otherwise, or the streams fall apart, under parity alone."""
+    results, _ = run.simulate()
+    try:
+        others, _ = run.simulate(block=ParityOnlyBlock())
+    except (AssertionError, ValueError, UndefinedHit):
+        return True
+    return any(kind == KIND_EXACT and results[number].beats() != others[number].beats()
+               for number, kind in enumerate(run.kinds))
+
+
+def cut_run(name, seed, plan, new_config, whole=3):
+    """Core resets that cut one event each, then whole events.
+
+    Step k of the plan cuts the k-th cut event once a number of beats of an
+    earlier or the same cut event have been taken: (stream, cut event, beats).
+    """
+    run = Run(name, seed)
+    config = Config()
+    run.dont_care.update((counter_line("RESYNC_HITS"), counter_line("RESYNC_CANDS")))
+
+    first = run.add(random_event(run, f"{name}0", config, [6] * ENGINES))
+    run.write_config(new_config)
+    run.commit_after(first, new_config)
+
+    # Events cut by the core resets
+    cut = []
+    for number in range(len(plan)):
+        counts = [run.rng.randint(2, 3) for _ in range(ENGINES)]
+        cut.append(run.add(random_event(run, f"{name}{number + 1}", new_config, counts), kind=KIND_LOST))
+
+    # Place each reset after a given number of beats
+    for number, (stream_name, event, beats) in enumerate(plan):
+        assert event <= number
+        spec = run.events[cut[event]]
+        if stream_name == "hits":
+            assert beats + CUT_SLACK < len(spec.hits)
+            taken = run.hits_through(cut[event] - 1) + beats
+            run.op(OP_WAIT_HITS, 0, taken)
+        else:
+            assert beats + CUT_SLACK < len(spec.cands)
+            taken = run.cands_through(cut[event] - 1) + beats
+            run.op(OP_WAIT_CANDS, 0, taken)
+        run.cuts[cut[number]] = (f"{stream_name}_taken", taken)
+        run.op(OP_CORE_RESET, 0, CUT_RESET_CYCLES)
+    run.op(OP_READ_ERROR, ADDR_CYCLES + 4, 0)
+    run.op(OP_WAIT_CYCLES, 0, 400)
+    run.op(OP_READ, ADDR_STATUS, 0x2)
+
+    # Whole events on the committed configuration
+    for number in range(whole):
+        counts = [run.rng.randint(2, 3) for _ in range(ENGINES)]
+        last = run.add(random_event(run, f"{name}{len(plan) + number + 1}", new_config, counts))
+        assert differs(run, last, config)
+
+    run.op(OP_WAIT_TRAILERS, 0, run.trailers_through(last))
+    run.snapshot()
+    run.op(OP_END)
+
+    assert parity_only_differs(run), f"{name}: parity alone gives the same tracks"
+    return run
+
+
 def run_apb_reset():
     run = Run("apb_reset", 808)
     config = Config()
@@ -977,6 +1069,19 @@ RUNS = {
     "apb_reset": run_apb_reset,
     "commit_straddle": run_commit_straddle,
     "workload": run_workload,
+    "reset_twice_hits": lambda: cut_run("reset_twice_hits", 1111, [("hits", 0, 4), ("hits", 1, 4)],
+                                        Config(w_chi=40)),
+    "reset_twice_drop": lambda: cut_run("reset_twice_drop", 1212, [("hits", 0, 4), ("cands", 0, 4)],
+                                        Config(w_hole=90)),
+    "reset_hits_cands": lambda: cut_run("reset_hits_cands", 1313,
+                                        [("hits", 0, 4), ("cands", 1, 3), ("hits", 2, 4)],
+                                        Config(min_hits=6)),
+    "reset_three_hits": lambda: cut_run("reset_three_hits", 1414,
+                                        [("hits", 0, 4), ("hits", 1, 4), ("hits", 2, 4)],
+                                        Config(w_hit=220)),
+    "reset_three_drop": lambda: cut_run("reset_three_drop", 1515,
+                                        [("hits", 0, 4), ("hits", 1, 4), ("cands", 1, 4)],
+                                        Config(w_chi=24, share_limit=2)),
 }
 
 
