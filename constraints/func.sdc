@@ -93,8 +93,9 @@ set_max_delay -ignore_clock_latency 909 -from [get_clocks apb_pclk] -to $into_co
 set_false_path -hold -from [get_clocks apb_pclk] -to $into_core
 
 # Bound the answers and the held snapshot words into the APB side to one core
-# period. The snapshot stays still from before its answer until the next
-# request, so hold is not checked.
+# period. The snapshot loads only at a frame boundary while its request is up
+# and keeps its value through a core reset, so it stays still from before its
+# answer until the next request, and hold is not checked.
 set into_apb [get_pins {u_config_sync.u_sync_apb.meta*/D u_apb_regs.apb_prdata*/D}]
 set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to $into_apb
 set_false_path -hold -from [get_clocks core_clk] -to $into_apb

@@ -8,7 +8,9 @@ layout, its constraints and its records as a chip integrator reads them added
 C1 to C4. The recovery of area and power for release 1.1 added the cases
 A1 to A5 found in the released layout, and a reading of that plan added P1 to
 P5. Release 1.2 added the cases M1 to M3, for spare cells, room on the clock
-and a metal-only change, and a reading of that plan added Q1 to Q8. Each row gives the failing case, its severity, the fix now in the
+and a metal-only change, and a reading of that plan added Q1 to Q8. Release
+1.3 added T1 to T4, found in release 1.2 by readers of the interface and the
+constraints. Each row gives the failing case, its severity, the fix now in the
 specification, and the run or test that covers it.
 A run named here is a bench run (``+test=NAME``) unless it says otherwise.
 
@@ -36,9 +38,10 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        ahead of the candidate stream for good.
      - serious
      - An event parity bit in each beat. Candidates whose parity differs from
-       the event's are dropped.
+       the event's are dropped, and the candidates of events cut by core
+       resets are dropped ahead of that check (T1).
      - ``reset_hits``, ``reset_cands``, ``reset_resolve``, each with three
-       events after the reset.
+       events after the reset. Several resets in a row: T1.
    * - R3
      - A bad-sector beat carrying ``tlast`` is dropped with its ``tlast``, and
        the next event is fitted against this event's hits.
@@ -61,9 +64,10 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
      - serious
      - A commit applies the configuration as a whole, only between events. The
        APB side resends the committed set after each core reset. A pending
-       core access ends with ``apb_pslverr``.
+       core access ends with ``apb_pslverr``. An access in the first 24 ns of
+       a core reset, before the APB side has seen it: T2.
      - ``reset_*`` and ``apb_reset`` with an access in the first cycle after
-       each reset; ``commit_straddle``.
+       each reset; ``commit_straddle``. The first 24 ns: T2.
    * - R6
      - A (805) is stripped, B (801) is popped while A is in the loop, and a
        bucket rule accepts B before A returns with 803.
@@ -179,17 +183,20 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        which is slightly kind on the late side, where they compound.
      - moderate
      - The stricter reading on each side: 1.092 and 0.91 on cells, 1.144
-       and 0.86 on the typical-only SRAMs, derived in the specification.
-     - Sign-off ``slack`` in both modes with these derates (``runs/signoff_4``).
+       and 0.86 on the typical-only SRAMs, derived in the specification. The
+       SRAMs' setup checks take the 1.144 too (T3).
+     - Sign-off ``slack`` in both modes with these derates (``runs/signoff_4``,
+       and ``runs/layout_13`` for the SRAM setup checks).
    * - C3
      - A ``SNAPSHOT`` write that a 16-cycle core reset overtakes ends with an
        error, yet the core takes its request after the reset and sets
        ``SNAPSHOT_VALID``.
      - serious
      - The core takes a request only once it has seen it low after its
-       reset.
+       reset, and only while it holds its configuration (T2).
      - ``snapshot_reset``, 320 phases, on the RTL and both netlists, and in
-       the mutant runs.
+       the mutant runs. A write that starts before the APB side has seen the
+       reset: T2.
    * - C4
      - The floorplan gives the south band to the egress and APB logic, yet
        the egress FIFOs settle in the north half and the APB slave 140 um
@@ -371,3 +378,42 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        bypassed gate.
      - ``runs/metal_trial_1`` and ``make cells-by-stage`` on the changed
        netlist.
+   * - T1
+     - Two core resets, each in the hit phase of a new event: the third event
+       takes the first one's candidates, whose parity equals its own, and
+       every later event resolves the candidates of the event two before it.
+       One parity bit can't count the cut events.
+     - serious
+     - The ingress counts the events that core resets cut before their last
+       candidate beat, in a count that outlives the core reset, and drops
+       that many candidate tails first. Both resets together clear it.
+     - ``make directed``: ``tb/resync_tb.sv`` with the runs
+       ``reset_twice_hits``, ``reset_twice_drop``, ``reset_hits_cands``,
+       ``reset_three_hits`` and ``reset_three_drop``, each failing on
+       release 1.2's RTL.
+   * - T2
+     - The APB side decides on ``CORE_READY``, which lags a core reset by its
+       synchronizer. A ``SNAPSHOT`` started in that window is refused yet
+       taken after a short reset, and a counter read returns a cleared word
+       without an error.
+     - serious
+     - The core takes a snapshot only while it holds its configuration. The
+       snapshot words have no reset, so they change only while the request
+       is up, and read as zero while ``SNAPSHOT_VALID`` is 0, which falls a
+       cycle after ``CORE_READY``. The interface states the window.
+     - ``make directed``: ``tb/core_reset_apb_tb.sv``, both sweeps, each
+       failing on release 1.2's RTL.
+   * - T3
+     - The SRAMs' setup checks carry none of the 1.144 derate, because the
+       timer derates a check only through ``-cell_check``.
+     - moderate
+     - ``-late -cell_check 1.144`` on the SRAM cells. Their hold checks keep
+       the view's value.
+     - Sign-off ``slack`` on release 1.3, worst setup into an SRAM pin in
+       ``runs/layout_13``.
+   * - T4
+     - The unread-input waiver's patterns also match bits that the design
+       reads (``apb_pwdata[1]`` to ``[3]``, ``hit_tdata[5]`` and ``[6]``).
+     - moderate
+     - The waiver names each unread bit.
+     - Sign-off ``design`` and ``structure`` on release 1.3.

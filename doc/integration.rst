@@ -475,9 +475,15 @@ Resets
 Both resets are asynchronous inputs, synchronized inside. Hold ``core_rst_n``
 low for at least 16 ``core_clk`` cycles and ``apb_presetn`` for at least 4
 ``apb_pclk`` cycles, with both clocks running. Either reset can be applied
-alone. The track finders and the host DMA need no reset when the block is
-reset: the block finds the next whole event on each input stream by itself,
-and its stream outputs go low on a clock edge.
+alone, as often as you like. The track finders and the host DMA need no reset
+when the core alone is reset: the block finds the next whole event on each
+input stream by itself, however many events the resets cut, and its stream
+outputs go low on a clock edge. At power-up hold both resets low together for
+at least 8 ``core_clk`` cycles and start the track finders at the first beat
+of an event, because the two resets together also clear the block's count of
+cut events (Interface, Resets). The APB side sees a core reset up to about
+24 ns after ``core_rst_n`` falls, and until then answers as if the core were
+running (Interface, Resets).
 
 The constraints bound each reset port to one core period at its
 synchronizers. ``apb_presetn`` also has a hold check from the ``apb_pclk``

@@ -174,7 +174,9 @@ Storage and limits
   first kind without ``empty`` is counted in ``BAD_HITS``.
 * A candidate beat whose ``parity`` differs from the event's (the parity of its
   first hit beat) is dropped and counted in ``RESYNC_CANDS``, whatever its
-  ``sector``, and its ``tlast`` does not end the phase.
+  ``sector``, and its ``tlast`` does not end the phase. After a core reset,
+  the candidate beats of the events that it cut are dropped ahead of this
+  check (see `Resets`_).
 * A candidate beat of the event's parity whose ``sector`` is ``ENGINES`` or
   more is dropped and counted in ``BAD_CANDS``. Its ``tlast`` still ends the
   candidate phase.
@@ -238,9 +240,10 @@ reset, but never from edge 4 after the fall up to edge 4 after the rise. Hold ``
 Core reset alone. Every stream ready and valid output falls at a clock edge no
 later than the edge at which the logic behind it enters reset, and stays low
 until it has left reset, so no transfer completes on a stream while the core is
-in reset. Engines, FIFOs, counters, snapshot and the core copy of the
-configuration are cleared. The event that was in progress is lost: its tracks
-stop, and no trailer is sent for it. After the reset:
+in reset. Engines, FIFOs, counters, ``SNAPSHOT_VALID`` and the core copy of
+the configuration are cleared, so counter reads return 0 until the next
+``SNAPSHOT``. The event that was in progress is lost: its tracks stop, and no
+trailer is sent for it. After the reset:
 
 * ``hit_tready`` and ``cand_tready`` stay low until the APB side has sent the
   last committed configuration again, which takes about four ``apb_pclk``
@@ -248,11 +251,26 @@ stop, and no trailer is sent for it. After the reset:
   committed.
 * The block then drops hit beats up to the next one with ``first`` set, and
   counts them in ``RESYNC_HITS``. That beat starts the next event.
-* Candidate beats of the cut event carry the other parity and are dropped, as
-  above.
+* The block counts the events that core resets cut after their first hit
+  beat was taken and before their candidate beat with ``tlast`` was. The
+  count outlives the core reset. The candidate phase of the next event first
+  drops that many candidate tails, each up to and including its beat with
+  ``tlast``, whatever their parity and sector, and counts their beats in
+  ``RESYNC_CANDS``. Only then does it take the event's own beats. A transfer
+  at edges 1 to 3 after the pin falls counts as taken.
+* The count holds up to 255, so at most 255 cut events may wait on the
+  candidate stream at once.
 
 So the stream sources need no reset of their own: the block finds the next
-whole event on each stream by itself.
+whole event on each stream by itself, after any number of core resets.
+
+Both resets together. At every ``core_clk`` edge at which the core logic and
+the core side's copy of the APB reset are both in reset, the block also clears
+its count of cut events. Hold ``core_rst_n`` and ``apb_presetn`` low together
+for at least 8 ``core_clk`` cycles at power-up, and start both stream sources
+at the first beat of an event. A core reset that overlaps an APB reset by a few
+cycles may or may not clear the count, so restart the stream sources after
+one too.
 
 APB reset alone. The working registers and the committed set return to their
 reset values. ``CORE_READY`` and ``SNAPSHOT_VALID`` show the core's state at
@@ -268,9 +286,26 @@ counter read while the core is in reset or waiting for its configuration
 completes at once with ``apb_pslverr`` and zero read data. So does a
 ``SNAPSHOT`` that is still waiting when a core reset arrives, and no snapshot
 is taken for it, even when a short core reset ends before its request has
-been withdrawn. After a core reset the core takes a ``SNAPSHOT`` request only
-once it has seen the request line low, so ``SNAPSHOT_VALID`` stays 0 until
-the core has taken a ``SNAPSHOT`` written after the reset.
+been withdrawn. The core takes a ``SNAPSHOT`` request only while it holds its
+configuration, and after a core reset only once it has seen the request line
+low, so ``SNAPSHOT_VALID`` stays 0 until the core has taken a ``SNAPSHOT``
+written after the reset.
+
+The APB side learns of a core reset through its synchronizer. An access whose
+setup cycle ends up to 4 ``core_clk`` cycles plus 2 ``apb_pclk`` cycles (about
+24 ns) after ``core_rst_n`` falls can still be answered as if the core were
+running:
+
+* ``STATUS`` reads as before the reset.
+* A counter read returns the last snapshot whole, without an error.
+* A ``COMMIT`` is taken, and its set reaches the core once the core has left
+  reset.
+* A ``SNAPSHOT`` write waits, and ends with ``apb_pslverr`` once the APB side
+  sees the reset, after one to three wait states (fewer the later it starts).
+  No snapshot is taken for it.
+
+``CORE_READY`` falls on the APB side no later than ``SNAPSHOT_VALID``, so a
+counter read never returns a cleared word without an error.
 
 APB registers
 -------------

@@ -824,11 +824,24 @@ are cleared one cycle ahead of the rest of the core logic and released one
 cycle after it, so that no transfer completes while the logic behind them is in
 reset.
 
+Two pieces of core state outlive a core reset on purpose. The ingress counts
+the events that a core reset cut before their last candidate beat (an 8-bit
+count and a flag for the event in progress), because the one parity bit of a
+candidate beat can't tell a cut event's candidates from those of the event two
+later. Only the two resets together clear the count, as at power-up. The
+snapshot words have no reset, so that they change only while a snapshot
+request is up, and the APB side reads them as zero while ``SNAPSHOT_VALID`` is
+0. The core clears its snapshot-valid flag one cycle after ``config_valid``,
+so that the APB side never sees ``SNAPSHOT_VALID`` fall before
+``CORE_READY``. The core also takes a snapshot request only while it holds its
+configuration.
+
 Clock gating. Each engine has a root clock gate, enabled while the engine is
 not idle, in the hit phase, and in reset. The ingress and the egress each have
 one too. The configuration crossing has three gates on ``core_clk`` for its
 staging, configuration and snapshot words, each enabled only in the cycle in
-which its word loads, and the two words with a reset also in reset. Synthesis
+which its word loads, and the configuration word, which has a reset, also in
+reset. Synthesis
 would not infer them, because the data or the enable of those words lies on a
 bounded crossing path. The track output register and skid load their data only
 while the egress gate's enable is up or a beat waits in the skid. With no

@@ -351,9 +351,19 @@ class Block:
         self.engine_count = engines
         self.engines = [Engine(number) for number in range(engines)]
         self.config = Config()
+        self.owed = 0
+        self.core_reset()
+
+    def both_resets(self):
+        # Forget the events that core resets cut, as at power-up
+        self.owed = 0
         self.core_reset()
 
     def core_reset(self):
+        # Owe the cut event's remaining candidate beats to the candidate stream
+        if getattr(self, "started", False) and self.phase != "resolve":
+            self.owed += 1
+
         # Clear counters and event state, keep the stores
         self.counters = dict.fromkeys(BLOCK_COUNTERS, 0)
         for engine in self.engines:
@@ -406,6 +416,13 @@ class Block:
             tlast, data = stream.popleft()
             taken += 1
             fields = cand_fields(data)
+
+            # Drop what is left of the cut events first
+            if self.owed:
+                self.count("RESYNC_CANDS")
+                if tlast:
+                    self.owed -= 1
+                continue
             if fields["parity"] != self.parity:
                 self.count("RESYNC_CANDS")
                 continue

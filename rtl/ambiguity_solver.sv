@@ -135,6 +135,7 @@ module ambiguity_solver
     .clk(core_clk),
     .rst(core_rst),
     .rst_stream(stream_rst),
+    .rst_both(core_rst && apb_rst_core),
     .scan_en(scan_en),
     .hit_tvalid(hit_tvalid),
     .hit_tready(hit_tready),

@@ -186,7 +186,7 @@ module apb_regs
       apb_pready <= 1'b1;
       if (!apb_pwrite && is_counter) begin
         if (core_ready) begin
-          apb_prdata <= counter_word;
+          apb_prdata <= snapshot_valid ? counter_word : '0;
         end else begin
           apb_pslverr <= 1'b1;
         end

@@ -209,13 +209,19 @@ module config_sync
   logic snapshot_clock_enable;
   logic snapshot_clk;
 
-  assign snapshot_load = snapshot_seen && snapshot_armed && !snapshot_answer_core && frame_phase == 4'd0;
+  assign snapshot_load = snapshot_seen && snapshot_armed && config_valid && !snapshot_answer_core
+    && frame_phase == 4'd0;
 
+  // Clear the valid flag a cycle after config_valid, so that the APB side
+  // never sees it fall before CORE_READY and never reads a refused snapshot
+  // as zero without an error.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       snapshot_armed <= 1'b0;
       snapshot_answer_core <= 1'b0;
-      snapshot_taken <= 1'b0;
+      if (!config_valid) begin
+        snapshot_taken <= 1'b0;
+      end
     end else if (!snapshot_seen) begin
       snapshot_armed <= 1'b1;
       snapshot_answer_core <= 1'b0;
@@ -225,8 +231,10 @@ module config_sync
     end
   end
 
-  // Clock the snapshot words only when they load, and in reset
-  assign snapshot_clock_enable = core_rst | snapshot_load;
+  // Clock the snapshot words only when they load. They keep their value
+  // through a core reset, so that they change only while the request is up,
+  // and the APB side reads them as zero while the valid flag is low.
+  assign snapshot_clock_enable = snapshot_load;
 
   clock_gate u_snapshot_gate (
     .clk(core_clk),
@@ -236,11 +244,7 @@ module config_sync
   );
 
   always_ff @(posedge snapshot_clk) begin
-    if (core_rst) begin
-      snapshot <= '0;
-    end else begin
-      snapshot <= counters;
-    end
+    snapshot <= counters;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module ingress_steer
   input  logic clk,
   input  logic rst,
   input  logic rst_stream,
+  input  logic rst_both,
   input  logic scan_en,
 
   // hit stream
@@ -59,6 +60,7 @@ module ingress_steer
   localparam int HIT_ENTRY_W = HIT_KEEP_W + 2;
   localparam int CAND_ENTRY_W = CAND_W + 1;
   localparam int SETTLE_CYCLES = 4;
+  localparam int CUT_W = 8;
 
   phase_t phase;
   phase_t phase_next;
@@ -66,9 +68,13 @@ module ingress_steer
   logic hit_take;
   logic hit_in_event;
   logic hit_ends;
+  logic event_starts;
   logic cand_take;
+  logic cand_owed;
   logic cand_stale;
   logic cand_ends;
+  logic in_flight;
+  logic [CUT_W-1:0] cut_events;
 
   // Reserved hit bits are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -82,9 +88,37 @@ module ingress_steer
   assign hit_take = hit_tvalid && hit_tready;
   assign hit_in_event = started || hit_beat[46];
   assign hit_ends = hit_take && hit_tlast && hit_in_event;
+  assign event_starts = hit_take && !started && hit_beat[46];
   assign cand_take = cand_tvalid && cand_tready;
-  assign cand_stale = cand_tdata[127] != event_parity;
+  assign cand_owed = cut_events != '0;
+  assign cand_stale = cand_owed || cand_tdata[127] != event_parity;
   assign cand_ends = cand_take && cand_tlast && !cand_stale;
+
+  // Count the events that core resets cut before their last candidate beat.
+  // One parity bit can't tell a cut event's candidates from those of the
+  // event two later, so the count outlives the core reset, and the candidate
+  // phase drops that many whole candidate tails before its own beats. Only
+  // both resets together clear it, as at power-up.
+  always_ff @(posedge clk) begin
+    if (rst_both) begin
+      in_flight <= 1'b0;
+      cut_events <= '0;
+    end else if (rst) begin
+      if (in_flight) begin
+        in_flight <= 1'b0;
+        cut_events <= cut_events + 1'b1;
+      end
+    end else begin
+      if (event_starts) begin
+        in_flight <= 1'b1;
+      end else if (cand_ends) begin
+        in_flight <= 1'b0;
+      end
+      if (cand_take && cand_tlast && cand_owed) begin
+        cut_events <= cut_events - 1'b1;
+      end
+    end
+  end
 
   // Step the event phase
   always_comb begin
@@ -128,7 +162,7 @@ module ingress_steer
       end else if (hit_take && hit_in_event) begin
         started <= 1'b1;
       end
-      if (hit_take && !started && hit_beat[46]) begin
+      if (event_starts) begin
         event_parity <= hit_beat[45];
       end
     end

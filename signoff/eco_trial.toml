@@ -96,12 +96,23 @@ reason = "the committed set stays still while the commit request is up, and the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.snapshot[*"]
-reason = "the snapshot changes only while the snapshot request is up, and the APB access that asked for it waits for the synchronized answer"
+reason = "the snapshot loads only at a frame boundary while the synchronized snapshot request is up, and keeps its value through a core reset, and the APB access that asked for it waits for the synchronized answer"
 
 # Inputs that the interface ignores
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[1*]", "apb_pwdata[2*]", "apb_pwdata[3*]", "hit_tdata[48]", "hit_tdata[49]", "hit_tdata[5*]", "hit_tdata[6*]"]
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]",
+  "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+  "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+  "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+  "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+  "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+  "apb_pwdata[31]", "hit_tdata[48]", "hit_tdata[49]", "hit_tdata[50]", "hit_tdata[51]",
+  "hit_tdata[52]", "hit_tdata[53]", "hit_tdata[54]", "hit_tdata[55]", "hit_tdata[56]",
+  "hit_tdata[57]", "hit_tdata[58]", "hit_tdata[59]", "hit_tdata[60]", "hit_tdata[61]",
+  "hit_tdata[62]", "hit_tdata[63]"
+]
 reason = "bits 1:0 of the APB address and bits 31:8 of the APB write data select or carry nothing, and bits 63:48 of the hit beat are reserved"
 
 [power]
