@@ -17,6 +17,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.144 [get_lib_cells */fakeram*]
 set_timing_derate -early -cell_delay 0.86 [get_lib_cells */fakeram*]
 
+# Derate the SRAMs' setup checks by the same late factor. The timer derates a
+# check only through -cell_check. Hold checks keep the view's 50 ps, because
+# the early factor would ease them.
+set_timing_derate -late -cell_check 1.144 [get_lib_cells */fakeram*]
+
 # Limit transitions on data and clock nets
 set_max_transition 90 [current_design]
 set_max_transition -clock_path 50 [all_clocks]
