@@ -102,4 +102,42 @@ for {set round 0} {$round < 4} {incr round} {
 set drivers [sink_arrivals $spare_gate_delay]
 set arrivals [lsort -real [concat {*}[dict values $drivers]]]
 puts [format "Clock trim: %d leaf drivers swapped, sinks %.1f to %.1f ps" $swapped [lindex $arrivals 0] [lindex $arrivals end]]
+
+# Speed up the driver of each clock net with a sink above the transition aim
+# A long trunk branch can end a few picoseconds above the aim at the slow
+# corner. One threshold step on its driver sharpens the edge without moving
+# a wire, and shifts that branch by a few picoseconds, well inside the skew
+# room.
+set transition_aim 45.0
+set sharpened 0
+for {set round 0} {$round < 2} {incr round} {
+  set slow_drivers [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $transition_aim} {
+      continue
+    }
+    set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $source] != 1} {
+      continue
+    }
+    set driver [sta::sta_to_db_inst [[lindex $source 0] instance]]
+    if {[flavour [[$driver getMaster] getName] faster] ne ""} {
+      dict set slow_drivers $driver $slew
+    }
+  }
+  if {[dict size $slow_drivers] == 0} {
+    break
+  }
+  dict for {driver slew} $slow_drivers {
+    puts [format "Clock trim: %s drives a clock pin at %.1f ps, now %s" [$driver getName] $slew \
+      [flavour [[$driver getMaster] getName] faster]]
+    $driver swapMaster [[ord::get_db] findMaster [flavour [[$driver getMaster] getName] faster]]
+    incr sharpened
+  }
+}
+puts "Clock trim: $sharpened clock drivers sharpened for the $transition_aim ps transition aim"
 file delete $trim_spef
