@@ -967,7 +967,8 @@ copy of its driver ahead of its registers, until the registers lie within
 34 ps on that estimate. The estimate misjudges a routed leaf by up to 10 ps
 either way, so once the layout is routed, each leaf driver outside ±18 ps of
 the median arrival on the routed extraction moves one threshold-voltage step,
-which changes no wire.
+which changes no wire. Then the driver of any clock net with a sink above
+45 ps of transition on that extraction takes one step faster as well.
 
 With no traffic the engines, the ingress FIFOs and the egress FIFOs are idle
 and their root gates are closed. What still toggles is the trunk up to the root

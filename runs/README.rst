@@ -163,6 +163,15 @@ macros'.
      - 1 edge
      - 0
      - 63,237
+   * - :doc:`layout_13`
+     - ``3b35a99``
+     - final
+     - 0
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 63,536
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
@@ -180,7 +189,8 @@ Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
 :doc:`signoff_3`, :doc:`signoff_4` (release 1.0), :doc:`signoff_5`, release
 1.1's whole run on layout 10, which the out-of-memory killer stopped nine
 groups in, and :doc:`signoff_6`, release 1.1's whole run on layout 11, which
-passed, and :doc:`signoff_7`, release 1.2's whole run on layout 12. The RTL freeze and its outline are in :doc:`rtl_freeze`,
+passed, :doc:`signoff_7`, release 1.2's whole run on layout 12, and
+:doc:`signoff_8`, release 1.3's whole run on layout 13. The RTL freeze and its outline are in :doc:`rtl_freeze`,
 and the changes to it for release 1.1 in :doc:`register_recovery`.
 
 The cells of release 1.0's layout by the stage that added them are counted in
@@ -202,3 +212,6 @@ to reach the global route with setup met.
 Release 1.2's spare cells and clock room are in :doc:`layout_12`, and the
 metal-only trial on it, with its own whole sign-off run, in
 :doc:`metal_trial_1`.
+
+Release 1.3's layout is :doc:`layout_13`, and the directed core reset benches
+on the RTL of releases 1.2 and 1.3 are in :doc:`core_reset_1_3`.
