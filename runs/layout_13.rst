@@ -126,6 +126,22 @@ repair restructured more of the solver's logic. The two trial layouts start
 from different netlists, so the split is approximate.
 No repair setting was changed to win it back.
 
+Power
+-----
+
+``make check-power-ratio`` on the routed netlist, at the typical corner, sums
+49.13 mW under load and 2.52 mW at idle over the instances of the power
+report, 5.1% (its own figure lines print 49.0, 2.53 and 5.2%). Release 1.2's
+layout 12 read 48.31 and 2.50 mW. The check ran after sign-off: a first
+start beside the sign-off run was stopped at 3 GB of free memory.
+
+.. code-block:: text
+
+   power_classes: load:   total                      279186      49.131
+   power_classes: idle:   total                      279186       2.523
+   power_ratio: idle power is 5.2% of full load, within the 15% limit
+   POWER RATIO PASS
+
 Other checks
 ------------
 

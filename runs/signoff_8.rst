@@ -28,7 +28,8 @@ Main figures (``runs/signoff.csv``): setup slack +17.4 ps, hold slack
 register), block power 184.6 mW on the workload at the typical corner, cell
 area 37,304.1 um², routed wire 1,648,160 um, 180,725 synthesized cells by
 sign-off's count, 375 decisions per 1,000 cycles and a rescore loop of 28
-cycles.
+cycles. The static drop with ideal supplies is 0.73% on ``VDD`` and 0.49% on
+``VSS``.
 
 The slowest setup check into an SRAM pin, now derated by 1.144, is +29.5 ps
 at the slow corner (``wd_in[9]`` of an engine 4 hit bank, from the
