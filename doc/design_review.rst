@@ -10,7 +10,8 @@ A1 to A5 found in the released layout, and a reading of that plan added P1 to
 P5. Release 1.2 added the cases M1 to M3, for spare cells, room on the clock
 and a metal-only change, and a reading of that plan added Q1 to Q8. Release
 1.3 added T1 to T4, found in release 1.2 by readers of the interface and the
-constraints. Each row gives the failing case, its severity, the fix now in the
+constraints, and release 1.4 added T5, a timing of the two resets that
+release 1.3 handled wrongly. Each row gives the failing case, its severity, the fix now in the
 specification, and the run or test that covers it.
 A run named here is a bench run (``+test=NAME``) unless it says otherwise.
 
@@ -41,7 +42,8 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
        the event's are dropped, and the candidates of events cut by core
        resets are dropped ahead of that check (T1).
      - ``reset_hits``, ``reset_cands``, ``reset_resolve``, each with three
-       events after the reset. Several resets in a row: T1.
+       events after the reset. Several resets in a row: T1. A core reset
+       next to an APB reset: T5.
    * - R3
      - A bad-sector beat carrying ``tlast`` is dropped with its ``tlast``, and
        the next event is fitted against this event's hits.
@@ -386,7 +388,8 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
      - serious
      - The ingress counts the events that core resets cut before their last
        candidate beat, in a count that outlives the core reset, and drops
-       that many candidate tails first. Both resets together clear it.
+       that many candidate tails first. Only resets together clear it,
+       at the reset timings that the interface allows (T5).
      - ``make directed``: ``tb/resync_tb.sv`` with the runs
        ``reset_twice_hits``, ``reset_twice_drop``, ``reset_hits_cands``,
        ``reset_three_hits`` and ``reset_three_drop``, each failing on
@@ -417,3 +420,19 @@ A run named here is a bench run (``+test=NAME``) unless it says otherwise.
      - moderate
      - The waiver names each unread bit.
      - Sign-off ``design`` and ``structure`` on release 1.3.
+   * - T5
+     - The count of cut events is cleared where the core logic's reset and
+       the core side's copy of the APB reset meet on ``core_clk``, which sit
+       a cycle apart from their pins. A core reset that falls up to about
+       1.7 ns before ``apb_presetn`` rises can keep the count though the
+       stream sources restart, and an APB reset that falls up to about
+       0.9 ns after ``core_rst_n`` rises can clear it though they go on.
+       Every later event is then resolved on another event's candidates.
+     - serious
+     - The clear takes the APB reset through four more flip-flops, so that
+       a core reset that falls before ``apb_presetn`` rises always meets it
+       and one that rises before ``apb_presetn`` falls never does. The
+       interface rules out the two timings in which the block's answer may
+       go either way, 8 ``core_clk`` cycles on each side.
+     - ``make directed``: ``tb/reset_overlap_tb.sv``, both sweeps, each
+       failing on release 1.3's RTL.

@@ -480,10 +480,13 @@ low for at least 16 ``core_clk`` cycles and ``apb_presetn`` for at least 4
 alone, as often as you like. The track finders and the host DMA need no reset
 when the core alone is reset: the block finds the next whole event on each
 input stream by itself, however many events the resets cut, and its stream
-outputs go low on a clock edge. At power-up hold both resets low together for
-at least 8 ``core_clk`` cycles and start the track finders at the first beat
-of an event, because the two resets together also clear the block's count of
-cut events (Interface, Resets). The APB side sees a core reset up to about
+outputs go low on a clock edge. Whenever both reset pins are low at the same
+moment, restart the track finders at the first beat of an event once both are
+high, because the two resets together also clear the block's count of cut
+events. At power-up hold both low together for at least 8 ``core_clk``
+cycles. Never let ``core_rst_n`` fall within 8 ``core_clk`` cycles after
+``apb_presetn`` rises, nor ``apb_presetn`` fall within 8 ``core_clk`` cycles
+before ``core_rst_n`` rises (Interface, Resets). The APB side sees a core reset up to about
 24 ns after ``core_rst_n`` falls, and until then answers as if the core were
 running (Interface, Resets).
 

@@ -264,13 +264,24 @@ trailer is sent for it. After the reset:
 So the stream sources need no reset of their own: the block finds the next
 whole event on each stream by itself, after any number of core resets.
 
-Both resets together. At every ``core_clk`` edge at which the core logic and
-the core side's copy of the APB reset are both in reset, the block also clears
-its count of cut events. Hold ``core_rst_n`` and ``apb_presetn`` low together
-for at least 8 ``core_clk`` cycles at power-up, and start both stream sources
-at the first beat of an event. A core reset that overlaps an APB reset by a few
-cycles may or may not clear the count, so restart the stream sources after
-one too.
+Both resets together. The two resets are together when ``core_rst_n`` and
+``apb_presetn`` are low at the same moment, however briefly. Resets together
+also clear the count of cut events, so once both pins are high, restart both
+stream sources at the first beat of a whole event. After either reset alone,
+let the sources go on. At power-up, hold both pins low together for at least
+8 ``core_clk`` cycles.
+
+The block tells on ``core_clk`` whether the two resets met, so near the end of
+one reset the start of the other could go either way. Two timings are
+therefore not allowed:
+
+* ``core_rst_n`` falling within 8 ``core_clk`` cycles after ``apb_presetn``
+  rises.
+* ``apb_presetn`` falling within 8 ``core_clk`` cycles before ``core_rst_n``
+  rises.
+
+At every other timing the block clears the count exactly when the pins were
+low together.
 
 APB reset alone. The working registers and the committed set return to their
 reset values. ``CORE_READY`` and ``SNAPSHOT_VALID`` show the core's state at

@@ -828,8 +828,26 @@ Two pieces of core state outlive a core reset on purpose. The ingress counts
 the events that a core reset cut before their last candidate beat (an 8-bit
 count and a flag for the event in progress), because the one parity bit of a
 candidate beat can't tell a cut event's candidates from those of the event two
-later. Only the two resets together clear the count, as at power-up. The
-snapshot words have no reset, so that they change only while a snapshot
+later. Only the two resets together clear the count, as at power-up.
+
+The count is cleared at the ``core_clk`` edges at which the core logic is in
+reset and a copy of the APB reset, taken through four more flip-flops after
+the core side's synchronizer, is asserted too. Count the edges from the first
+one after a pin changes, and allow a synchronizer to resolve a sample one edge
+late. The core logic is then in reset from edge 4 or 5 after ``core_rst_n``
+falls to edge 3 or 4 after it rises, and the copy is asserted from edge 7 or 8
+after ``apb_presetn`` falls to edge 6 or 7 after it rises. A core reset that
+falls before ``apb_presetn`` rises always meets the copy, and one that rises
+before ``apb_presetn`` falls never does. The two may or may not meet only when
+``core_rst_n`` falls up to 4 cycles after ``apb_presetn`` rises, or
+``apb_presetn`` falls up to 5 cycles before ``core_rst_n`` rises. The
+interface rules out 8 cycles on each side, which leaves room for the reset
+pins' wires. Without the four flip-flops, the uncertain timings would lie
+inside a short overlap at the end of an APB reset and just after the end of a
+core reset, where the interface's rule for the stream sources leaves no
+choice. In ``test_mode`` the clear takes the pin directly.
+
+The snapshot words have no reset, so that they change only while a snapshot
 request is up, and the APB side reads them as zero while ``SNAPSHOT_VALID`` is
 0. The core clears its snapshot-valid flag one cycle after ``config_valid``,
 so that the APB side never sees ``SNAPSHOT_VALID`` fall before
