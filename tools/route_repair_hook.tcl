@@ -10,3 +10,4 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/clock_trim.tcl
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+source $::env(FLOW_DIR)/route_cleanup.tcl
