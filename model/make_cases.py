@@ -906,6 +906,97 @@ def cut_run(name, seed, plan, new_config, whole=3):
     return run
 
 
+# Two resets close together
+# The bench holds the hit source after the beats that each wait op names, so a
+# cut event has exactly that many beats taken, and sweeps the reset edges itself.
+# The run at the end of an APB reset fills sectors 0 to 2 only, so that a block
+# of three engines gives the same tracks and the bench can run it on both sizes.
+OVERLAP_ENGINES = 3
+
+
+def whole_beats(run, cut_hits, restart=None, clear=False, engines=ENGINES):
+    """Beats of the whole events after core resets that cut events at the given hit counts.
+
+    The count of cut events is cleared after the last cut when clear is set, and both
+    sources restart at event restart when it is given. None if the streams fall apart.
+    """
+    block = Block(engines)
+    hits = stream(line for spec in run.events for line in spec.hits)
+    cands = stream(line for spec in run.events for line in spec.cands)
+    total = len(hits)
+    for taken in cut_hits:
+        block.feed_hits(hits, taken - (total - len(hits)))
+        block.core_reset()
+    if clear:
+        block.both_resets()
+    if restart is not None:
+        hits = stream(line for spec in run.events[restart:] for line in spec.hits)
+        cands = stream(line for spec in run.events[restart:] for line in spec.cands)
+    beats = []
+    try:
+        for _ in range(len(run.events) - len(cut_hits)):
+            beats.append(block.run_event(hits, cands).beats())
+    except (ValueError, UndefinedHit):
+        return None
+    if hits or cands or block.stale_reads():
+        return None
+    return beats
+
+
+def overlap_run(name, seed, plan, whole, engines=ENGINES):
+    """Core resets that cut the first events a few hit beats in, an APB reset, then whole events.
+
+    Each step of the plan is "hits" (wait for three hit beats of the next event to
+    cut), "core" (cut it with a core reset) or "apb" (an APB reset).
+    """
+    run = Run(name, seed)
+    config = Config()
+    cut_count = plan.count("core")
+    for number in range(cut_count + whole):
+        counts = [run.rng.randint(2, 3) for _ in range(engines)]
+        kind = KIND_LOST if number < cut_count else KIND_EXACT
+        run.add(random_event(run, f"{name}{number}", config, counts), kind=kind)
+
+    # Place the ops
+    cut_hits = []
+    for step in plan:
+        if step == "hits":
+            event = len(cut_hits)
+            assert len(run.events[event].hits) > 3 + CUT_SLACK
+            cut_hits.append(run.hits_through(event - 1) + 3)
+            run.op(OP_WAIT_HITS, 0, cut_hits[-1])
+        elif step == "core":
+            run.cuts[len(cut_hits) - 1] = ("hits_taken", cut_hits[-1])
+            run.op(OP_CORE_RESET, 0, CUT_RESET_CYCLES)
+        else:
+            run.op(OP_APB_RESET, 0, 4)
+    run.op(OP_WAIT_TRAILERS, 0, whole)
+    run.op(OP_END)
+
+    # Same tracks whether the sources restart after the count is cleared or go on
+    results, _ = run.simulate()
+    expected = [results[number].beats() for number in range(cut_count, len(run.events))]
+    assert whole_beats(run, cut_hits) == expected
+    assert whole_beats(run, cut_hits, restart=cut_count, clear=True) == expected
+    if engines < ENGINES:
+        assert whole_beats(run, cut_hits, engines=engines) == expected
+    return run, cut_hits, expected
+
+
+def run_overlap_apb_end():
+    run, cut_hits, expected = overlap_run("overlap_apb_end", 1616, ["hits", "apb", "core"], 5,
+                                          engines=OVERLAP_ENGINES)
+    assert whole_beats(run, cut_hits, restart=1) != expected, "a count left at 1 goes unseen"
+    return run
+
+
+def run_apb_after_core():
+    run, cut_hits, expected = overlap_run("apb_after_core", 1717, ["hits", "core", "hits", "core", "apb"], 3)
+    assert whole_beats(run, cut_hits, clear=True) != expected, "a cleared count goes unseen"
+    assert whole_beats(run, cut_hits, restart=2) != expected, "a count left at 2 goes unseen"
+    return run
+
+
 def run_apb_reset():
     run = Run("apb_reset", 808)
     config = Config()
@@ -1082,6 +1173,8 @@ RUNS = {
     "reset_three_drop": lambda: cut_run("reset_three_drop", 1515,
                                         [("hits", 0, 4), ("hits", 1, 4), ("cands", 1, 4)],
                                         Config(w_chi=24, share_limit=2)),
+    "overlap_apb_end": run_overlap_apb_end,
+    "apb_after_core": run_apb_after_core,
 }
 
 

@@ -16,7 +16,12 @@ for name in reset_twice_hits reset_twice_drop reset_hits_cands reset_three_hits 
   resync_runs+=("+test=$name +seed=1" "+test=$name +seed=2 +reset_delay=5")
 done
 resync_runs+=("+test=reset_hits" "+test=reset_cands" "+test=reset_resolve")
-total=$((${#resync_runs[@]} + 1))
+
+# Both resets close together, each case swept in one process, and the first
+# case again on a block of three engines
+overlap_runs=("reset_overlap_tb +test=overlap_apb_end" "reset_overlap_tb +test=apb_after_core"
+              "reset_overlap_tb_3 +test=overlap_apb_end")
+total=$((${#resync_runs[@]} + 1 + ${#overlap_runs[@]}))
 
 if [ ! -f "$rtl/as_pkg.sv" ]; then
   echo "no RTL in $rtl"
@@ -24,25 +29,28 @@ if [ ! -f "$rtl/as_pkg.sv" ]; then
   exit 1
 fi
 
-# Build each bench on the RTL folder
+# Build each bench on the RTL folder, into a folder of its own name or the one given
 build_bench() {
   local top=$1
+  local folder=${2:-$1}
+  local options=("${@:3}")
   local files=("$rtl/as_pkg.sv")
   local file
   for file in "$rtl"/*.sv tb/models/*.sv; do
     [ "$file" != "$rtl/as_pkg.sv" ] && files+=("$file")
   done
   files+=("tb/$top.sv")
-  mkdir -p "$build/$top"
-  echo "building $top from ${#files[@]} files of $rtl"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-      --top-module "$top" -Mdir "$build/$top/obj" -o bench "${files[@]}" > "$build/$top/build.log" 2>&1; then
-    tail -n 30 "$build/$top/build.log"
+  mkdir -p "$build/$folder"
+  echo "building $folder from ${#files[@]} files of $rtl"
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style "${options[@]}" \
+      --top-module "$top" -Mdir "$build/$folder/obj" -o bench "${files[@]}" > "$build/$folder/build.log" 2>&1; then
+    tail -n 30 "$build/$folder/build.log"
     return 1
   fi
 }
 
-if ! build_bench resync_tb || ! build_bench core_reset_apb_tb; then
+if ! build_bench resync_tb || ! build_bench core_reset_apb_tb || ! build_bench reset_overlap_tb \
+    || ! build_bench reset_overlap_tb reset_overlap_tb_3 -GENGINES=3; then
   echo "0 passed, $total failed"
   exit 1
 fi
@@ -83,6 +91,20 @@ timeout 600 "$build/core_reset_apb_tb/obj/bench" > "$log" 2>&1
 status=$?
 grep -E '^2c |phase [0-9]+ ps: [0-9]+ points' "$log"
 judge "core_reset_apb_tb" "$log" $status $((SECONDS - run_start))
+
+# Resets close together
+for run in "${overlap_runs[@]}"; do
+  bench=${run%% *}
+  args=${run#* }
+  name=${args#+test=}
+  log="$build/$bench/$name.log"
+  run_start=$SECONDS
+  # shellcheck disable=SC2086
+  timeout 300 "$build/$bench/obj/bench" $args > "$log" 2>&1
+  status=$?
+  grep '^summary ' "$log"
+  judge "$bench $name" "$log" $status $((SECONDS - run_start))
+done
 
 echo "all runs took $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
