@@ -355,7 +355,7 @@ class Block:
         self.core_reset()
 
     def both_resets(self):
-        # Forget the events that core resets cut, as at power-up
+        # Forget the events that core resets cut, once both reset pins were low at once
         self.owed = 0
         self.core_reset()
 
