@@ -7,16 +7,16 @@ ambiguity_solver,bench_idle_start_ns,36405
 ambiguity_solver,bench_load_end_ns,36403
 ambiguity_solver,bench_load_start_ns,1374
 ambiguity_solver,bench_rescore_loop_cycles,28
-ambiguity_solver,cell_area_um2,37304.1
+ambiguity_solver,cell_area_um2,37190.2
 ambiguity_solver,core_area_um2,90672.5
 ambiguity_solver,die_area_um2,91983.4
-ambiguity_solver,excepted_endpoints,617
+ambiguity_solver,excepted_endpoints,619
 ambiguity_solver,exceptions,15
-ambiguity_solver,hold_slack_ns,0.003588
+ambiguity_solver,hold_slack_ns,0.005999
 ambiguity_solver,max_delays_ns,0.909
 ambiguity_solver,period_ns,0.909
-ambiguity_solver,power_mw,184.551
-ambiguity_solver,setup_slack_ns,0.017393
-ambiguity_solver,synth_cells,180725
-ambiguity_solver,timed_endpoints,151738
-ambiguity_solver,wire_length_um,1.64816e+06
+ambiguity_solver,power_mw,184.644
+ambiguity_solver,setup_slack_ns,0.015321
+ambiguity_solver,synth_cells,178582
+ambiguity_solver,timed_endpoints,151754
+ambiguity_solver,wire_length_um,1.69322e+06
