@@ -6,13 +6,15 @@ accelerator. Four copies are planned, one per detector quadrant, each behind
 its track finders. The block is one flat hard macro with its own power grid up
 to M9.
 
-The figures in these notes are those of release 1.3, layout 13 of commit
-``3b35a99`` (``runs/layout_13``), where a section doesn't name another
+The figures in these notes are those of release 1.4, layout 14 of commit
+``79ae8ef`` (``runs/layout_14``), where a section doesn't name another
 layout. Its pins, outline, grid and clock root are release 1.0's. Release
 1.2 added spare cells for metal-only changes (Spare cells and metal-only
-changes) and a clock tree with room for them. Release 1.3 changes what the
-block does across core resets (Resets). Against release 1.0,
-``apb_presetn`` has a hold check into the APB side's reset synchronizer
+changes) and a clock tree with room for them. Release 1.3 changed what the
+block does across core resets, and release 1.4 changes what it does when its
+two resets come close together (Resets). The layout of release 1.4 also
+clears the router's rule violations after the routed repair. Against release
+1.0, ``apb_presetn`` has a hold check into the APB side's reset synchronizer
 (Resets).
 
 Hand-off views
@@ -63,9 +65,9 @@ Each timing view holds the long-life grade's derates already. Don't derate the
 block's cell again at the top. The views leave out the exceptions that name
 pins inside the block, which are the crossing bounds between the two clocks.
 
-The figures below come from ``make views`` on layout 13 of ``3b35a99``
-(``runs/layout_13``). Clock-to-output is the first entry of each table,
-at the lightest load, over the outputs of both clocks.
+The figures below come from ``make views`` on release 1.4, layout 14 of
+commit ``79ae8ef`` (``runs/layout_14``). Clock-to-output is the first entry
+of each table, at the lightest load, over the outputs of both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -75,23 +77,24 @@ at the lightest load, over the outputs of both clocks.
      - Slow
      - Fast
    * - Worst setup slack in the session
-     - +16.8 ps
-     - +201.9 ps
+     - +7.5 ps
+     - +187.7 ps
    * - Worst hold slack in the session
-     - +19.9 ps
-     - +3.7 ps
+     - +17.6 ps
+     - +6.0 ps
    * - Clock-to-output, late
-     - 350.4 to 742.2 ps
-     - 192.0 to 401.9 ps
+     - 289.5 to 711.4 ps
+     - 156.1 to 391.7 ps
    * - Least period, ``core_clk`` and ``apb_pclk``
-     - 892.2 ps and 1,348.9 ps
-     - 540.4 ps and 670.0 ps
+     - 896.4 ps and 1,312.5 ps
+     - 532.4 ps and 657.0 ps
 
 The check found all 464 port bits of the netlist as pins of the abstract and of
 both timing views, both clocks as clock pins, and every one of the 396
-clock-to-output arcs of the fast view 41 to 48% below the slow one. It fails a
-fast figure within 5% of the slow one. On release 1.2's layout the late
-clock-to-output ran from 364.1 to 1,049.8 ps slow and 208.1 to 543.1 ps fast,
+clock-to-output arcs of the fast view 40 to 49% below the slow one. It fails a
+fast figure within 5% of the slow one. On release 1.3's layout the late
+clock-to-output ran from 350.4 to 742.2 ps slow and 192.0 to 401.9 ps fast,
+on release 1.2's from 364.1 to 1,049.8 ps slow and 208.1 to 543.1 ps fast,
 on release 1.1's from 381.9 to 1,108.3 ps slow and 214.0 to 568.3 ps fast,
 and on release 1.0's from 253.1 to 653.2 ps slow and 137.6 to 359.5 ps fast;
 which outputs moved was not traced, and every output path meets its budget
@@ -140,12 +143,12 @@ one for hold. For an output the router takes the early arrival for setup and
 the late one for hold, and credits the tree that the launching register shares
 with the reference, while OpenSTA takes the late arrival for setup and the
 early one for hold, with no credit. On this layout the reference's late arrival
-lies 52.0 ps past the mean at the slow corner on ``core_clk``, so the port
+lies 52.4 ps past the mean at the slow corner on ``core_clk``, so the port
 checks of the two forms differ by that much. The plain numbers keep the budgets
 as written in any timer.
 
 Time each corner with its own file, setup and hold alike. The means of the two
-corners lie 186.4 ps apart on ``core_clk`` and 67.9 ps on ``apb_pclk``, so a
+corners lie 181.7 ps apart on ``core_clk`` and 61.3 ps on ``apb_pclk``, so a
 file timed at the other corner moves every port check by that much and shows
 misses that aren't there. Both modes take the same means, since neither
 ``scan_en`` nor ``test_mode`` selects a path of the clock network.
@@ -185,15 +188,16 @@ time the source constraints, and fails when one of these checks fails.
    * - Messages
      - A session prints an error or a warning, or stops early.
 
-The figures below come from ``make views`` on layout 13 of commit
-``3b35a99``. Every port path of the functional mode came within 0.001 ps of
-the views session's after the shift, and the worst paths between registers
-matched exactly. No check misses in either mode at either corner. In the
-functional mode the timer's set-up check lists ``apb_presetn`` and
-``core_rst_n`` as inputs without a clocked input delay, and
-``u_core_reset.meta`` as unconstrained, since only a ``set_max_delay`` bounds
-its port; the views session lists the same. It also lists the clock pins of
-the 466 spare flops as unclocked, in both modes, since their clock gates'
+The figures below come from ``make views`` on release 1.4, layout 14 of
+commit ``79ae8ef`` (``runs/layout_14``). Every port path of the functional
+mode came within 0.001 ps of the views session's after the shift, and the
+worst paths between registers matched exactly. No check misses in either mode
+at either corner. In the functional mode the timer's set-up check lists
+``apb_presetn`` and ``core_rst_n`` as inputs without a clocked input delay,
+and ``u_core_reset.meta`` as unconstrained, since only a ``set_max_delay``
+bounds its port. The views session lists the same, and the 42 input bits
+that the block doesn't read as unconstrained too. It also lists the clock pins of
+the 474 spare flops as unclocked, in both modes, since their clock gates'
 enables are tied low; the check lets exactly the flops of the spare list
 stand so, and fails on any other. ``apb_presetn``'s maximum stands without a
 clock, beside a clocked minimum, and the timer warns once on it (STA-9736),
@@ -210,57 +214,57 @@ in the views sessions too.
      - To outputs
      - Views session, all
    * - Functional, slow, setup
-     - 16.8
-     - 16.8
-     - 64.7
-     - 58.3
-     - 16.8
+     - 12.6
+     - 12.6
+     - 61.4
+     - 38.5
+     - 7.5
    * - Functional, slow, hold
-     - 19.9
-     - 19.9
-     - 98.4
-     - 93.3
-     - 19.9
+     - 17.6
+     - 17.6
+     - 88.1
+     - 73.3
+     - 17.6
    * - Functional, fast, setup
-     - 227.3
-     - 368.6
-     - 227.3
-     - 228.6
-     - 201.9
+     - 213.4
+     - 376.6
+     - 213.4
+     - 222.2
+     - 187.7
    * - Functional, fast, hold
-     - 6.9
-     - 6.9
-     - 35.0
-     - 39.1
-     - 3.7
+     - 6.0
+     - 6.0
+     - 36.8
+     - 32.3
+     - 6.0
    * - Shift, slow, setup
-     - 5134.2
-     - 8672.9
-     - 5134.2
-     - 6429.3
+     - 5404.7
+     - 8689.8
+     - 5404.7
+     - 6506.2
      - not timed
    * - Shift, slow, hold
-     - 19.9
-     - 19.9
-     - 98.4
-     - 93.3
+     - 17.6
+     - 17.6
+     - 88.1
+     - 73.3
      - not timed
    * - Shift, fast, setup
-     - 6080.0
-     - 9348.9
-     - 6080.0
-     - 6711.5
+     - 6205.6
+     - 9352.5
+     - 6205.6
+     - 6751.2
      - not timed
    * - Shift, fast, hold
-     - 6.9
-     - 6.9
-     - 34.6
-     - 39.1
+     - 6.0
+     - 6.0
+     - 36.8
+     - 32.3
      - not timed
 
-The views session's worst setup at the fast corner, 201.9 ps, is a port path,
-which it times against the reference register instead of the mean. On release
-1.0's layout, with the
+The views session's worst setup at each corner, 7.5 ps slow and 187.7 ps fast,
+is a port path, which it times against the reference register instead of the
+mean. On release 1.0's layout, with the
 ``-max`` number of the ``trk_*`` inputs in ``ambiguity_solver_func_slow.sdc``
 raised by 50 ps, the check failed on ``trk_tready``, 50.0 ps off the views
 session's path after the shift.
@@ -269,7 +273,7 @@ On release 1.0's layout OpenSTA 3.1 read all four files with the netlist and
 the SPEF without an error, and in the functional mode its worst setup slack
 between registers came within 0.5 ps of the router's at the slow corner and
 0.1 ps at the fast one; that comparison was not repeated on releases 1.1 to
-1.3. In the
+1.4. In the
 shift mode OpenSTA leaves endpoints untimed, as the next section explains.
 
 Scan shift timing
@@ -449,27 +453,28 @@ the mean arrival in the table, and allow for the block's own skew around it.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - ``core_clk`` at the block's registers and SRAMs, layout 13
+   * - ``core_clk`` at the block's registers and SRAMs, layout 14
      - Slow
      - Fast
    * - Mean arrival, between early and late (hand-off SDC)
-     - 465.0 ps
-     - 278.5 ps
+     - 458.8 ps
+     - 277.2 ps
    * - Insertion delay, late, derated
-     - 498.8 to 543.1 ps
-     - 294.1 to 335.0 ps
+     - 493.0 to 533.4 ps
+     - 291.2 to 321.2 ps
    * - Skew
-     - 44.4 ps
-     - 40.9 ps
+     - 40.4 ps
+     - 30.1 ps
    * - Worst clock transition
-     - 44.2 ps
-     - 37.2 ps
+     - 43.6 ps
+     - 38.1 ps
 
-The mean arrival of ``apb_pclk`` is 183.7 ps slow and 115.8 ps fast.
-The figures come from ``make check-clock-skew`` and ``make views`` on layout
-13 of ``3b35a99``. The skew counts the 466 spare flops at the arrival that
-opening their clock gate would give them, and a metal-only change that loads
-a leaf must be measured again with ``make check-clock-skew-of``.
+The mean arrival of ``apb_pclk`` is 159.7 ps slow and 98.4 ps fast.
+The figures come from ``make check-clock-skew`` and ``make views`` on release
+1.4, layout 14 of commit ``79ae8ef`` (``runs/layout_14``). The skew counts the
+474 spare flops at the arrival that opening their clock gate would give them,
+and a metal-only change that loads a leaf must be measured again with
+``make check-clock-skew-of``.
 
 Resets
 ------
@@ -533,7 +538,7 @@ Power
 -----
 
 Each copy draws 184.6 mW at the typical corner under the testbench's
-workload by sign-off's power check (``runs/signoff_8``; release 1.1: 182.0 mW,
+workload by sign-off's power check (``runs/signoff_9``; release 1.1: 182.0 mW,
 155.4 mW of it in the SRAMs, ``runs/signoff_6``). The SRAMs' share is an estimate. It rests on their
 Liberty and on the specification's assumption of 3, 2 and 1.5 mW for each
 active 256x128, 256x64 and 256x34 macro (78 mW for the 42), which sign-off's
@@ -541,19 +546,19 @@ power and drop checks take.
 
 The static drop limit of 2.5% per rail is shared between the block and the
 chip, since their drops add. The block's own drop, with ideal supplies on the
-30 M9 pin shapes of each rail, is 0.73% on ``VDD`` and 0.49% on ``VSS``
-(sign-off, ``runs/signoff_8``; release 1.1: 0.46% and 0.49%). That leaves the
-chip's grid and bumps 1.7% of each rail at the block's M9 pins. Feed every M9 strap of both
+30 M9 pin shapes of each rail, is 0.55% on ``VDD`` and 0.50% on ``VSS``
+(sign-off, ``runs/signoff_9``; release 1.3: 0.73% and 0.49%, release 1.1:
+0.46% and 0.49%). That leaves the chip's grid and bumps 1.9% of each rail at the block's M9 pins. Feed every M9 strap of both
 rails, since the block was judged with all of them fed.
 
 With no traffic and both clocks running at the root, the standard cells draw
-5.1% of their full-load power (2.52 mW against 49.13 mW) at the typical
-corner (``make check-power-ratio`` on the routed netlist of layout 13, the
+4.6% of their full-load power (2.28 mW against 49.46 mW) at the typical
+corner (``make check-power-ratio`` on the routed netlist of layout 14, the
 testbench's workload window from 1,374 to 36,403 ns against its idle window
 from 36,405 to 58,221 ns, both with both clocks running at the root). In the
-idle window leakage takes 1.07 mW and the clock trunk and the ungated
+idle window leakage takes 0.99 mW and the clock trunk and the ungated
 registers most of the rest. Size the rack's idle budget on that figure
-(release 1.2: 2.50 mW, release 1.1: 2.21 mW, release 1.0: 5.29 mW).
+(release 1.3: 2.52 mW, release 1.2: 2.50 mW, release 1.1: 2.21 mW, release 1.0: 5.29 mW).
 
 Four copies
 -----------
@@ -583,10 +588,10 @@ times. The chain lengths and the inversion of each chain are listed by
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.2 the base layers hold clusters of spare cells (233 clusters,
-3,728 cells of 523.2 um² in all on release 1.3), so that a fault found after
+From release 1.2 the base layers hold clusters of spare cells (237 clusters,
+3,792 cells of 532.1 um² in all on release 1.4), so that a fault found after
 tape-out can be fixed by new metal masks alone. Every register lies within
-24.2 um of a cluster's
+24.8 um of a cluster's
 centre, and the control units have more clusters than the datapath
 (Spare cells in the specification). Each cluster holds two scan flops, a
 clock gate, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two INVx3,
