@@ -29,10 +29,23 @@ proc flavour {master step} {
   return $swapped
 }
 
-# Extract the routed wires for every corner
+# Extract the routed wires for every corner, by OpenROAD's extractor with the
+# kit's via resistance (flow/extract_open.tcl), which reads the clock edges as
+# sign-off does. The router's own extraction reads them up to 7 ps sharper.
+# The trim swaps masters of one footprint only, so these wires stay true to
+# the end of it.
+set trim_def $::env(RESULTS_DIR)/clock_trim.def
 set trim_spef $::env(RESULTS_DIR)/clock_trim.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $trim_spef
+set trim_log $::env(LOG_DIR)/clock_trim_extract.log
+write_def $trim_def
+set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set ::env(EXTRACT_DEF) $trim_def
+set ::env(EXTRACT_SPEF) $trim_spef
+if {[catch {exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract_open.tcl > $trim_log 2>@1} message]
+    || ![file isfile $trim_spef]} {
+  error "Clock trim: the open extraction failed ($message), log in $trim_log"
+}
+puts "Clock trim: wires from OpenROAD's extractor, log in $trim_log"
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $trim_spef
 }
@@ -104,40 +117,60 @@ set arrivals [lsort -real [concat {*}[dict values $drivers]]]
 puts [format "Clock trim: %d leaf drivers swapped, sinks %.1f to %.1f ps" $swapped [lindex $arrivals 0] [lindex $arrivals end]]
 
 # Speed up the driver of each clock net with a sink above the transition aim
-# A long trunk branch can end a few picoseconds above the aim at the slow
-# corner. One threshold step on its driver sharpens the edge without moving
-# a wire, and shifts that branch by a few picoseconds, well inside the skew
-# room.
+# A long branch can end a few picoseconds above the aim at the slow corner.
+# One threshold step on its driver sharpens the edge without moving a wire,
+# and shifts that branch by a few picoseconds, well inside the skew room.
 set transition_aim 45.0
-set sharpened 0
-for {set round 0} {$round < 2} {incr round} {
-  set slow_drivers [dict create]
+
+# Return the driver of the net on a clock pin
+proc pin_driver {pin} {
+  set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $source] != 1} {
+    return ""
+  }
+  return [sta::sta_to_db_inst [[lindex $source 0] instance]]
+}
+
+# List the clock pins above the aim, worst first
+proc slow_clock_pins {aim} {
+  set slow {}
   foreach pin [get_pins -hierarchical *] {
     if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
       continue
     }
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $transition_aim} {
-      continue
+    if {$slew ne "" && $slew > $aim} {
+      lappend slow [list $pin $slew]
     }
-    set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $source] != 1} {
-      continue
-    }
-    set driver [sta::sta_to_db_inst [[lindex $source 0] instance]]
-    if {[flavour [[$driver getMaster] getName] faster] ne ""} {
-      dict set slow_drivers $driver $slew
+  }
+  return [lsort -real -decreasing -index 1 $slow]
+}
+
+set sharpened 0
+for {set round 0} {$round < 2} {incr round} {
+  set slow_drivers [dict create]
+  foreach entry [slow_clock_pins $transition_aim] {
+    lassign $entry pin slew
+    set driver [pin_driver $pin]
+    if {$driver ne "" && [flavour [[$driver getMaster] getName] faster] ne "" && ![dict exists $slow_drivers $driver]} {
+      dict set slow_drivers $driver [list [get_full_name $pin] $slew]
     }
   }
   if {[dict size $slow_drivers] == 0} {
     break
   }
-  dict for {driver slew} $slow_drivers {
-    puts [format "Clock trim: %s drives a clock pin at %.1f ps, now %s" [$driver getName] $slew \
+  dict for {driver entry} $slow_drivers {
+    lassign $entry pin slew
+    puts [format "Clock trim: %s at %.1f ps, %s now %s" $pin $slew [$driver getName] \
       [flavour [[$driver getMaster] getName] faster]]
     $driver swapMaster [[ord::get_db] findMaster [flavour [[$driver getMaster] getName] faster]]
     incr sharpened
   }
 }
 puts "Clock trim: $sharpened clock drivers sharpened for the $transition_aim ps transition aim"
-file delete $trim_spef
+set slow [slow_clock_pins $transition_aim]
+foreach entry [lrange $slow 0 9] {
+  puts [format "Clock trim: %s still at %.1f ps" [get_full_name [lindex $entry 0]] [lindex $entry 1]]
+}
+puts "Clock trim: [llength $slow] clock pins above the $transition_aim ps aim"
+file delete $trim_def $trim_spef
