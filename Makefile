@@ -165,7 +165,7 @@ ci-layout:
 	$(MAKE) --no-print-directory cells-by-stage
 	@echo "ci: the final netlist's equivalence with the RTL, and the own layout checks"
 	$(MAKE) --no-print-directory pnr-equivalence
-	$(MAKE) --no-print-directory check-clock-layers check-vt-mix
+	$(MAKE) --no-print-directory check-clock-layers check-vt-mix check-clock-skew
 
 check-layout: final
 	@echo "check-layout: floorplan and scan targets, then the layout checks"
@@ -254,8 +254,27 @@ define clock_skew
 	exit $$status
 endef
 
-check-clock-skew: final
-	$(call clock_skew,$(PNR_DIR)/final.def,$(PNR_RESULTS)/6_final.spef,$(OWN_CHECKS_DIR))
+# The clock is timed on OpenROAD's extraction of the final DEF with the kit's
+# via resistance (flow/extract_open.tcl), as sign-off extracts it; the
+# router's own extraction reads the clock edges up to 7 ps sharper.
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x34,$(KIT_DIR)/lef/$(m).lef)
+
+$(OWN_CHECKS_DIR)/final_open.spef: $(PNR_DIR)/final.def flow/extract_open.tcl flow/via_resistance.tcl
+	@echo "open extraction: $(PNR_DIR)/final.def, log in $(OWN_CHECKS_DIR)/extract_open.log"
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@rm -f $@
+	EXTRACT_LEFS="$(KIT_LEFS)" EXTRACT_DEF=$(PNR_DIR)/final.def EXTRACT_SPEF=$@.new \
+	  RCX_RULES=$(KIT_DIR)/rcx_patterns.rules SET_RC_TCL=$(KIT_DIR)/setRC.tcl \
+	  openroad -exit -no_init -threads 4 flow/extract_open.tcl > $(OWN_CHECKS_DIR)/extract_open.log 2>&1 \
+	  || { tail -5 $(OWN_CHECKS_DIR)/extract_open.log; exit 1; }
+	@test -s $@.new || { echo "open extraction: no SPEF written"; exit 1; }
+	@mv $@.new $@
+
+check-clock-skew: final $(OWN_CHECKS_DIR)/final_open.spef
+	$(call clock_skew,$(PNR_DIR)/final.def,$(OWN_CHECKS_DIR)/final_open.spef,$(OWN_CHECKS_DIR))
 
 # The same check on a kept layout, which builds nothing
 .PHONY: check-clock-skew-of

@@ -2,7 +2,7 @@
 
 set corner $::env(SKEW_CORNER)
 set definition [expr {[info exists ::env(SKEW_DEF)] ? $::env(SKEW_DEF) : "build/pnr/final.def"}]
-set spef [expr {[info exists ::env(SKEW_SPEF)] ? $::env(SKEW_SPEF) : "build/pnr/results/asap7/ambiguity_solver/base/6_final.spef"}]
+set spef [expr {[info exists ::env(SKEW_SPEF)] ? $::env(SKEW_SPEF) : "build/own-checks/final_open.spef"}]
 set skew_limit 60.0
 set transition_limit 50.0
 set platform $::env(FLOW_HOME)/platforms/asap7
