@@ -53,8 +53,10 @@ estimate_parasitics -placement
 # and layout 11's worst clock pin (48.7 ps routed) hung on an inferred ICGx1.
 # A buffer or clock gate whose worst load reads over 36 ps here takes the next
 # drive strength, in up to five rounds, since a stronger buffer loads its own
-# driver more. The routed edges then stay under 45 ps. The pass runs again
-# once the leaves are balanced. The spare clock gates stay as they are.
+# driver more. With the routed trim's threshold step (flow/clock_trim.tcl)
+# the routed edges stay under the 50 ps limit, though a few long branches
+# end above the 45 ps aim. The pass runs again once the leaves are balanced.
+# The spare clock gates stay as they are.
 set stronger [dict create BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
   ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R \
   ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R]
