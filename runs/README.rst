@@ -181,6 +181,15 @@ macros'.
      - none
      - 0
      - 63,422
+   * - :doc:`layout_15`
+     - ``9b1632f``
+     - final
+     - 0
+     - 0
+     - +6.0
+     - none
+     - 0
+     - 63,422
 
 The commits named for runs up to :doc:`layout_3` and :doc:`signoff_1` belong to
 an earlier history of this repository that was not kept. Its last state was
@@ -199,8 +208,9 @@ Sign-off runs have records of their own: :doc:`signoff_1`, :doc:`signoff_2`,
 1.1's whole run on layout 10, which the out-of-memory killer stopped nine
 groups in, and :doc:`signoff_6`, release 1.1's whole run on layout 11, which
 passed, :doc:`signoff_7`, release 1.2's whole run on layout 12,
-:doc:`signoff_8`, release 1.3's whole run on layout 13, and :doc:`signoff_9`,
-release 1.4's whole run on layout 14. The RTL freeze and its outline are in :doc:`rtl_freeze`,
+:doc:`signoff_8`, release 1.3's whole run on layout 13, :doc:`signoff_9`,
+release 1.4's whole run on layout 14, and :doc:`signoff_10`, release 1.5's
+whole run on layout 15. The RTL freeze and its outline are in :doc:`rtl_freeze`,
 and the changes to it for release 1.1 in :doc:`register_recovery`.
 
 The cells of release 1.0's layout by the stage that added them are counted in
@@ -228,3 +238,7 @@ on the RTL of releases 1.2 and 1.3 are in :doc:`core_reset_1_3`.
 
 Release 1.4's layout is :doc:`layout_14`, and the reset overlap bench on the
 RTL of releases 1.3 and 1.4 is in :doc:`reset_overlap_1_4`.
+
+Release 1.5's layout is :doc:`layout_15`, with the clock edges of release
+1.4 on four extractions of its wires and the trial of a tighter slew aim for
+the tree builder.
