@@ -6,14 +6,15 @@ accelerator. Four copies are planned, one per detector quadrant, each behind
 its track finders. The block is one flat hard macro with its own power grid up
 to M9.
 
-The figures in these notes are those of release 1.4, layout 14 of commit
-``79ae8ef`` (``runs/layout_14``), where a section doesn't name another
+The figures in these notes are those of release 1.5, layout 15 of commit
+``9b1632f`` (``runs/layout_15``), where a section doesn't name another
 layout. Its pins, outline, grid and clock root are release 1.0's. Release
 1.2 added spare cells for metal-only changes (Spare cells and metal-only
 changes) and a clock tree with room for them. Release 1.3 changed what the
 block does across core resets, and release 1.4 changes what it does when its
 two resets come close together (Resets). The layout of release 1.4 also
-clears the router's rule violations after the routed repair. Against release
+clears the router's rule violations after the routed repair, and release 1.5
+trims the routed clock on the extraction that sign-off reads (Clocks). Against release
 1.0, ``apb_presetn`` has a hold check into the APB side's reset synchronizer
 (Resets).
 
@@ -65,8 +66,8 @@ Each timing view holds the long-life grade's derates already. Don't derate the
 block's cell again at the top. The views leave out the exceptions that name
 pins inside the block, which are the crossing bounds between the two clocks.
 
-The figures below come from ``make views`` on release 1.4, layout 14 of
-commit ``79ae8ef`` (``runs/layout_14``). Clock-to-output is the first entry
+The figures below come from ``make views`` on release 1.5, layout 15 of
+commit ``9b1632f`` (``runs/layout_15``). Clock-to-output is the first entry
 of each table, at the lightest load, over the outputs of both clocks.
 
 .. list-table::
@@ -77,14 +78,14 @@ of each table, at the lightest load, over the outputs of both clocks.
      - Slow
      - Fast
    * - Worst setup slack in the session
-     - +7.5 ps
-     - +187.7 ps
+     - +12.6 ps
+     - +189.3 ps
    * - Worst hold slack in the session
      - +17.6 ps
      - +6.0 ps
    * - Clock-to-output, late
-     - 289.5 to 711.4 ps
-     - 156.1 to 391.7 ps
+     - 289.5 to 705.6 ps
+     - 156.1 to 393.1 ps
    * - Least period, ``core_clk`` and ``apb_pclk``
      - 896.4 ps and 1,312.5 ps
      - 532.4 ps and 657.0 ps
@@ -92,7 +93,9 @@ of each table, at the lightest load, over the outputs of both clocks.
 The check found all 464 port bits of the netlist as pins of the abstract and of
 both timing views, both clocks as clock pins, and every one of the 396
 clock-to-output arcs of the fast view 40 to 49% below the slow one. It fails a
-fast figure within 5% of the slow one. On release 1.3's layout the late
+fast figure within 5% of the slow one. On release 1.4's layout the late
+clock-to-output ran from 289.5 to 711.4 ps slow and 156.1 to 391.7 ps fast,
+on release 1.3's the late
 clock-to-output ran from 350.4 to 742.2 ps slow and 192.0 to 401.9 ps fast,
 on release 1.2's from 364.1 to 1,049.8 ps slow and 208.1 to 543.1 ps fast,
 on release 1.1's from 381.9 to 1,108.3 ps slow and 214.0 to 568.3 ps fast,
@@ -188,8 +191,8 @@ time the source constraints, and fails when one of these checks fails.
    * - Messages
      - A session prints an error or a warning, or stops early.
 
-The figures below come from ``make views`` on release 1.4, layout 14 of
-commit ``79ae8ef`` (``runs/layout_14``). Every port path of the functional
+The figures below come from ``make views`` on release 1.5, layout 15 of
+commit ``9b1632f`` (``runs/layout_15``). Every port path of the functional
 mode came within 0.001 ps of the views session's after the shift, and the
 worst paths between registers matched exactly. No check misses in either mode
 at either corner. In the functional mode the timer's set-up check lists
@@ -217,8 +220,8 @@ in the views sessions too.
      - 12.6
      - 12.6
      - 61.4
-     - 38.5
-     - 7.5
+     - 46.6
+     - 12.6
    * - Functional, slow, hold
      - 17.6
      - 17.6
@@ -229,8 +232,8 @@ in the views sessions too.
      - 213.4
      - 376.6
      - 213.4
-     - 222.2
-     - 187.7
+     - 221.2
+     - 189.3
    * - Functional, fast, hold
      - 6.0
      - 6.0
@@ -262,9 +265,9 @@ in the views sessions too.
      - 32.3
      - not timed
 
-The views session's worst setup at each corner, 7.5 ps slow and 187.7 ps fast,
-is a port path, which it times against the reference register instead of the
-mean. On release 1.0's layout, with the
+The views session's worst setup at the slow corner, 12.6 ps, lies between
+registers. At the fast corner, 189.3 ps, it is a port path, which the session
+times against the reference register instead of the mean. On release 1.0's layout, with the
 ``-max`` number of the ``trk_*`` inputs in ``ambiguity_solver_func_slow.sdc``
 raised by 50 ps, the check failed on ``trk_tready``, 50.0 ps off the views
 session's path after the shift.
@@ -453,25 +456,31 @@ the mean arrival in the table, and allow for the block's own skew around it.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - ``core_clk`` at the block's registers and SRAMs, layout 14
+   * - ``core_clk`` at the block's registers and SRAMs, layout 15
      - Slow
      - Fast
    * - Mean arrival, between early and late (hand-off SDC)
      - 458.8 ps
      - 277.2 ps
    * - Insertion delay, late, derated
-     - 493.0 to 533.4 ps
-     - 291.2 to 321.2 ps
+     - 492.9 to 537.7 ps
+     - 292.0 to 325.7 ps
    * - Skew
-     - 40.4 ps
-     - 30.1 ps
+     - 44.8 ps
+     - 33.8 ps
    * - Worst clock transition
-     - 43.6 ps
-     - 38.1 ps
+     - 47.9 ps
+     - 44.2 ps
 
 The mean arrival of ``apb_pclk`` is 159.7 ps slow and 98.4 ps fast.
 The figures come from ``make check-clock-skew`` and ``make views`` on release
-1.4, layout 14 of commit ``79ae8ef`` (``runs/layout_14``). The skew counts the
+1.5, layout 15 of commit ``9b1632f`` (``runs/layout_15``). The skew, insertion
+delay and transitions are timed on OpenROAD's extraction of the final DEF with
+the kit's via resistance, the one sign-off reads. The hand-off SPEF is the
+router's extraction, which leaves the vias out: on it the same clock reads up
+to 7 ps sharper at the slow corner and the skew a few picoseconds smaller
+(40.4 ps against 45.7 ps on layout 14), so time the clock on your own
+extraction of the block's wires where the margin matters. The skew counts the
 474 spare flops at the arrival that opening their clock gate would give them,
 and a metal-only change that loads a leaf must be measured again with
 ``make check-clock-skew-of``.
@@ -538,7 +547,7 @@ Power
 -----
 
 Each copy draws 184.6 mW at the typical corner under the testbench's
-workload by sign-off's power check (``runs/signoff_9``; release 1.1: 182.0 mW,
+workload by sign-off's power check (``runs/signoff_10``; release 1.1: 182.0 mW,
 155.4 mW of it in the SRAMs, ``runs/signoff_6``). The SRAMs' share is an estimate. It rests on their
 Liberty and on the specification's assumption of 3, 2 and 1.5 mW for each
 active 256x128, 256x64 and 256x34 macro (78 mW for the 42), which sign-off's
@@ -547,18 +556,18 @@ power and drop checks take.
 The static drop limit of 2.5% per rail is shared between the block and the
 chip, since their drops add. The block's own drop, with ideal supplies on the
 30 M9 pin shapes of each rail, is 0.55% on ``VDD`` and 0.50% on ``VSS``
-(sign-off, ``runs/signoff_9``; release 1.3: 0.73% and 0.49%, release 1.1:
+(sign-off, ``runs/signoff_10``; release 1.3: 0.73% and 0.49%, release 1.1:
 0.46% and 0.49%). That leaves the chip's grid and bumps 1.9% of each rail at the block's M9 pins. Feed every M9 strap of both
 rails, since the block was judged with all of them fed.
 
 With no traffic and both clocks running at the root, the standard cells draw
 4.6% of their full-load power (2.28 mW against 49.46 mW) at the typical
-corner (``make check-power-ratio`` on the routed netlist of layout 14, the
+corner (``make check-power-ratio`` on the routed netlist of layout 15, the
 testbench's workload window from 1,374 to 36,403 ns against its idle window
 from 36,405 to 58,221 ns, both with both clocks running at the root). In the
 idle window leakage takes 0.99 mW and the clock trunk and the ungated
 registers most of the rest. Size the rack's idle budget on that figure
-(release 1.3: 2.52 mW, release 1.2: 2.50 mW, release 1.1: 2.21 mW, release 1.0: 5.29 mW).
+(release 1.4: 2.28 mW, release 1.3: 2.52 mW, release 1.2: 2.50 mW, release 1.1: 2.21 mW, release 1.0: 5.29 mW).
 
 Four copies
 -----------
@@ -589,7 +598,7 @@ Spare cells and metal-only changes
 ----------------------------------
 
 From release 1.2 the base layers hold clusters of spare cells (237 clusters,
-3,792 cells of 532.1 um² in all on release 1.4), so that a fault found after
+3,792 cells of 532.1 um² in all on release 1.5), so that a fault found after
 tape-out can be fixed by new metal masks alone. Every register lies within
 24.8 um of a cluster's
 centre, and the control units have more clusters than the datapath

@@ -983,10 +983,16 @@ than 36 ps on the placement's estimate takes the next drive strength. A late
 leaf has the nearest driver above it strengthened, and an early leaf gets a
 copy of its driver ahead of its registers, until the registers lie within
 34 ps on that estimate. The estimate misjudges a routed leaf by up to 10 ps
-either way, so once the layout is routed, each leaf driver outside ±18 ps of
-the median arrival on the routed extraction moves one threshold-voltage step,
-which changes no wire. Then the driver of any clock net with a sink above
-45 ps of transition on that extraction takes one step faster as well.
+either way, so once the layout is routed, its wires are extracted as
+sign-off extracts them, by OpenROAD's extractor with the kit's via
+resistance (the router's own extraction leaves the vias out and reads the
+clock edges up to 7 ps sharp), and each leaf driver outside ±18 ps of the
+median arrival on that extraction moves one threshold-voltage step, which
+changes no wire. Then the driver of any clock net with a sink above 45 ps of
+transition on that extraction takes one step faster as well. A long branch
+whose driver is already at its fastest step stays above the aim: on release
+1.5 six clock pins on three such branches read 46.7 to 47.9 ps at the slow
+corner, under the 50 ps limit.
 
 With no traffic the engines, the ingress FIFOs and the egress FIFOs are idle
 and their root gates are closed. What still toggles is the trunk up to the root

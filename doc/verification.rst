@@ -400,7 +400,13 @@ allowance counts as pin access.
 
 The skew check runs in OpenROAD once per corner, on the final DEF with the
 corner's libraries, ``constraints/func.sdc`` with the long-life grade, and the
-extracted wires. Arrivals are propagated and derated. The skew is the range of
+extracted wires. The wires are OpenROAD's extraction of the final DEF with
+the kit's via resistance on the cut layers (``flow/extract_open.tcl``), the
+extraction that sign-off's timing reads; the router's own extraction leaves
+the vias out and read release 1.4's slowest clock pin 43.6 ps, against
+50.4 ps on this one. On release 1.4's layout the check passed at 43.6 ps on
+the router's extraction and fails on this one at the slow corner, with four
+clock pins over 50 ps (``runs/layout_15``). Arrivals are propagated and derated. The skew is the range of
 late arrivals over every register and SRAM clock pin of ``core_clk``, and the
 range from the earliest early arrival to the latest late one is printed
 beside it. OpenSTA's skew between launch and capture of the timed paths is in
